@@ -65,3 +65,10 @@ max = 30000
 [[goal]]
 figure = "bench_bank_stalls"
 max = 0
+
+# OUTLINE, FIXED AT RTL FREEZE
+# Die 1,986.72 x 1,414.98 um from 46% starting utilization of the frozen netlist.
+[[goal]]
+figure = "die_area_um2"
+min = 2811000
+max = 2811300

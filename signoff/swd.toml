@@ -67,9 +67,6 @@ from = ["rst_core_n", "rst_reg_n"]
 modes = ["shift"]
 reason = "in test mode the reset synchronizers are bypassed and the pins reach every flop directly; the tester holds them inactive while the chains shift"
 
-[decks]
-extra_rules = false
-
 # PORT BUDGETS BEYOND THE LOCKED ONES
 [[timing.port]]
 name = "bist_*"
@@ -117,9 +114,3 @@ output_ns = [0.0, 4.3]
 name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 10
-
-# OUTLINE, FIXED AT RTL FREEZE
-[[goal]]
-figure = "die_area_um2"
-min = 2811000
-max = 2811300
