@@ -76,10 +76,12 @@ First round
        coherent tile reaches 46,330 after the 45-degree twiddle.
      - serious
      - fixed 2-bit pre-shift on pass 1 and saturation of every butterfly
-       output, counted in the tile header. The model then showed that a real
-       tile cannot produce the coherent 45-degree case, so the clamp stays
-       as a guard and the count reads 0.
+       output, counted in the tile header. The specification's range of the
+       butterfly outputs proves that no tile can reach the clamp, so the
+       clamp stays as a guard and the count reads 0.
      - ``test=limits`` (full-scale DC and coherent tiles), the model check
+       (the tiles that reach the bound, and the coherent case driven into
+       one pass)
    * - DR-9
      - A peak at wavenumber 0, a one-bin band or a bin with no valid tile
        divides by zero or a negative value.

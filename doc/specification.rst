@@ -167,13 +167,73 @@ where ``rhe(v)`` divides by 1,024 and rounds half to even, and ``sat16`` clamps
 to -32,768 .. 32,767. For e = 0 this returns the sum unchanged but saturated.
 Every part that is clamped adds one to the tile's saturation count.
 
-In practice no part is clamped. Pass 1 takes real samples, so its outputs have
-a magnitude of at most 32,768, and each later pass shifts by two bits whenever
-a part exceeds 8,191, which keeps every magnitude near 32,768 or below by
-induction. Only the twiddles' rounding (a magnitude up to 1.0007) can push a
-part past the range, and no input tried by the model's checks does so. The
-clamp and the count stay as a guard. The review case of a coherent input with
-both parts at 8,191 before a 45-degree twiddle cannot arise from a real tile.
+Range of the butterfly outputs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No tile can make the clamp act. Every butterfly output part lies in -32,768 ..
+32,766 before the clamp, so the saturation count of every tile is 0, and the
+clamp and the count are kept only as a guard. The bound rests on four facts:
+
+- After the pre-shift every input part is an integer in -8,192 .. 8,191. A
+  2-bit shift gives this for any 16-bit part. A shift s below 2 is chosen only
+  when the previous pass's level was s, so its parts lie in -4,096 * 2^s ..
+  4,096 * 2^s - 1 and the shift leaves them in -4,096 .. 4,095. Pass 1's
+  imaginary parts are 0.
+- The ROM gives ``|wr| <= 1024`` and ``|wi| <= 1024``, a magnitude of at most
+  1.00057 (e = 7, 9, 23, 25, 39, 41, 55 and 57), and a distance of at most
+  0.00057 from the exact twiddle. For e a multiple of 16 it holds exactly 1,024,
+  -1,024j, -1,024 and 1,024j.
+- Output 0 of every butterfly has e = 0.
+- From one pass to the next, rhe moves a part by at most 0.5 and the floor of a
+  2-bit shift by at most 0.75. An input part therefore differs from a quarter of
+  the exact product by -0.875 to 0.125, at most 1.24 in magnitude.
+
+When e is a multiple of 16 the product is exact. This covers every output of
+passes 3 and 6. Each part of y0 adds four input parts and lies in -32,768 ..
+32,764. Each part of y1, y2 and y3 adds two input parts and subtracts two, so
+it lies in -32,766 .. 32,766, and a turn by a multiple of 90 degrees keeps it
+there. The radix-2 outputs lie in -16,384 .. 16,382 and -16,383 .. 16,383.
+
+For any other e a part is rhe((yr wr - yi wi) / 1024). It is at most ``|y|`` when
+y is real and at most ``1.00057 |y| + 0.5`` otherwise. There are five cases:
+
+1. Real inputs (pass 1, and the pass 2 butterflies on pass 1's output 0). Here
+   y2 is real with ``|y2| <= 32766``, so its parts stay within 32,766. Outputs
+   y1 = (a - c) + j (d - b) and y3 have ``|y| <= sqrt(2) * 16383`` = 23,169, so
+   their parts are at most 23,183.
+2. Radix 2 (pass 4). ``|y1| = |a - b| <= 23169``, so the parts are at most 23,183.
+3. A shift below 2. The input parts lie in -4,096 .. 4,095, so
+   ``|y| <= 4 * sqrt(2) * 4096`` = 23,171 and the parts are at most 23,184.
+4. A 2-bit shift on inputs of magnitude at most M. The shifted inputs are at
+   most M / 4 + 1.06, so ``|y| <= M + 4.25``. Pass 1's outputs y1 and y3 (taken by
+   pass 2 on k0 = 1 and 3) and every output of pass 4 (taken by pass 5) have
+   M <= 23,183, so the parts are at most 1.00057 * 23,187.3 + 0.5 = 23,201.
+5. Pass 2 on pass 1's output 2 (k0 = 2) with a 2-bit shift. Pass 1 wrote
+   R W^(8 f1 + 2 f0) with R real and ``|R| <= 32766``. With exact twiddles the
+   four terms of a pass 2 output lie one on each of four lines 45 degrees
+   apart. Each step of f1 turns a term by 45 degrees (W^8) and by a multiple of
+   90 degrees ((-j)^k1), an odd multiple of 45 degrees in all. A part projects
+   the four terms onto one direction, so it is at most
+   8,191.5 * 2 (cos 22.5 + cos 67.5) = 8,191.5 * 2.6131 = 21,406. The two
+   ROM twiddles on each term add at most 4 * 8,192 * 0.00114 = 38, and the
+   shift and rounding 1.00057 * 4 * 1.24 + 0.5 = 5.5, so the parts are at
+   most 21,450.
+
+Every twiddled output falls under one of these cases: pass 1 under case 1,
+pass 2 under case 1, 4 or 5 by k0 (case 3 when its shift is below 2), pass 4
+under case 2 and pass 5 under case 4 or 3. Twiddled parts therefore stay within
+32,766 in the real butterflies and within 23,201 elsewhere, and no part leaves
+-32,768 .. 32,766.
+
+The bound is reached. A tile of -32,768 everywhere gives -32,768 in passes 1 to
+3, and a square wave at temporal bin 2 (32,767 on frames 0 to 15 and 32 to 47,
+-32,768 on the rest) gives 32,766 in pass 1 and 21,408 in pass 2. Full-scale
+square tones give 23,167 in pass 2 (bins k = 4, m = 0) and, after a pass 5
+shift of 1, 23,165 in pass 5 (k = 16, m = 2). The model check runs these
+tiles and expects these figures with no clamp. It also drives the review's
+coherent case straight into a pass (four inputs that add to
+4 (8,191 + 8,191j) at a 45-degree output, 46,330 before the clamp) to show
+that the clamp and the count work.
 
 Block exponent
 ~~~~~~~~~~~~~~

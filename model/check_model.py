@@ -84,6 +84,37 @@ for name, samples in tiles.items():
     expect(math.sqrt((error ** 2).mean()) < 0.01 * rms, f"transform of the {name} tile has an RMS error above 1%")
     expect(spectrum.saturations == 0, f"transform of the {name} tile saturates")
 
+# BUTTERFLY OUTPUT RANGE
+
+# Each tile reaches one of the largest butterfly outputs of a legal tile, and none is clamped.
+def square_tone(k, m):
+    return [[32767 if math.cos(2 * math.pi * (k * f / 64 + m * l / 32) + 0.01) >= 0 else -32768
+             for l in range(model.LATERAL)] for f in range(model.FRAMES)]
+
+
+extremes = {
+    "full-scale DC": ([[-32768] * model.LATERAL for _ in range(model.FRAMES)], {1: 32768, 3: 32768}),
+    "bin 2 square wave": ([[32767 if (f >> 4) % 2 == 0 else -32768] * model.LATERAL for f in range(model.FRAMES)],
+                          {1: 32766, 2: 21408}),
+    "square tone (4, 0)": (square_tone(4, 0), {2: 23167}),
+    "square tone (16, 2)": (square_tone(16, 2), {5: 23165}),
+}
+for name, (samples, largest) in extremes.items():
+    spectrum = spectrum_of(samples)
+    expect(spectrum.saturations == 0, f"transform of the {name} tile saturates")
+    for number, part in largest.items():
+        found = spectrum.passes[number - 1].largest
+        expect(found == part, f"largest part of pass {number} for the {name} tile is {found}, not {part}")
+
+# A pass input that no tile produces: output 1 of the butterfly turns its four inputs into equal
+# terms of 8,191 + 8,191j, and the 45-degree twiddle takes the real part of their sum to 46,330.
+coherent = [(32764, 32764), (-32764, 32764), (-32764, -32764), (32764, -32764)]
+real, imaginary = [list(parts) for parts in zip(*coherent)]
+statistics = model.PassStatistics()
+model.run_pass(real, imaginary, [((0, 1, 2, 3), (0, 8, 0, 0))], 2, statistics)
+expect(statistics.largest == 46330 and statistics.saturations == 1 and real[1] == 32767,
+       f"coherent butterfly gives {statistics.largest}, {statistics.saturations} clamped, {real[1]}")
+
 # VELOCITY AGAINST TRAVELLING WAVES
 
 # The parabola on the power of an unwindowed peak is biased towards the nearest bin by up

@@ -54,6 +54,8 @@ Survivors that no port can show, kept as listed weaknesses:
 - ``swd_ctrl.sv``, the core-access flag stuck on: BIST is entered only while
   the core is idle, so no core request meets it;
 - ``swd_fft.sv``, the two-lane product valid inverted: it changes only the
-  saturation count, and no tile that the model has tried saturates (the
-  argument in the specification bounds the magnitudes near 32,768 but does
-  not prove that a clamp is impossible).
+  saturation count in cycles whose products would be clamped, and no legal
+  tile can be clamped. The specification's section on the range of the
+  butterfly outputs proves that every part stays within -32,768 .. 32,766
+  before the clamp, and the model check runs the tiles that reach that bound.
+  No legal input can kill this mutant, and it stays listed.
