@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
 import argparse
+import hashlib
 import os
 import re
 import sys
 
-VIEWS = ["swd.gds", "swd.lef", "swd.v", "swd_func.sdc", "swd_shift.sdc",
+VIEWS = ["swd_views.txt", "SHA256SUMS", "swd.gds", "swd.lef", "swd.v", "swd_func.sdc", "swd_shift.sdc",
          "swd_slow.lib", "swd_fast.lib", "swd_slow.spef", "swd_fast.spef"]
 SIGNAL_LAYERS = {"Metal2", "Metal3"}
 SUPPLY_LAYER = "TopMetal1"
@@ -134,6 +135,32 @@ def main():
         else:
             present.add(view)
             record(view, "", f"{os.path.getsize(path):,} bytes")
+
+    # PROVENANCE
+    # Every view is listed with its hash, and swd_views.txt names the commit and the sign-off run.
+    if "SHA256SUMS" in present:
+        listed, problems = set(), []
+        for line in open(os.path.join(args.views, "SHA256SUMS")):
+            digest, name = line.split(None, 1)
+            name = name.strip().lstrip("*")
+            listed.add(name)
+            path = os.path.join(args.views, name)
+            if not os.path.isfile(path) or hashlib.sha256(open(path, "rb").read()).hexdigest() != digest:
+                problems.append(name)
+        missing = sorted(set(VIEWS) - listed - {"SHA256SUMS"})
+        record("SHA256SUMS", ", ".join(([f"differs for {', '.join(problems)}"] if problems else []) +
+                                       ([f"leaves out {', '.join(missing)}"] if missing else [])), f"{len(listed)} views")
+    if "swd_views.txt" in present:
+        facts = dict(line.rstrip("\n").split(": ", 1) for line in open(os.path.join(args.views, "swd_views.txt")) if ": " in line)
+        problems = []
+        if not re.fullmatch(r"[0-9a-f]{40}( with uncommitted changes)?", facts.get("commit", "")):
+            problems.append("no commit")
+        if facts.get("sign-off verdict") != "PASS":
+            problems.append(f"sign-off verdict {facts.get('sign-off verdict')}")
+        layouts = [key for key in facts if key.startswith("sign-off input") and re.fullmatch(r"sha256 [0-9a-f]{64}", facts[key])]
+        if len(layouts) != 2:
+            problems.append("the sign-off run's hashes of the DEF and GDS are missing")
+        record("provenance", "; ".join(problems), facts.get("commit", ""))
 
     # NETLIST PORTS
     if "swd.v" not in present:
