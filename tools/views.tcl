@@ -26,8 +26,6 @@ foreach lib $::env(VIEWS_LIBS) { read_liberty $lib }
 read_verilog $out/swd.v
 link_design swd
 
-# The port budgets count from the mean clock arrival only once the tree is marked built.
-set ::clock_tree_built 1
 read_sdc $::env(VIEWS_SDC)
 read_spef $out/swd_$corner.spef
 report_parasitic_annotation
