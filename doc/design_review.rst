@@ -168,3 +168,64 @@ Second round
      - a started tile is finished, no new tile is taken, and ``bist_active``
        reports entry.
      - ``test=bist``
+
+Idle-power change
+-----------------
+
+The change that gates the register file, the crossings' held words, the status
+counts and the BIST pin registers was reviewed in the same way before its RTL
+was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-19
+     - Timing ``test_mode`` at ``clk_reg`` as well as at ``clk_core`` in
+       synthesis puts its path to every ``clk_core`` clear under the crossing
+       exception from ``clk_reg``, so the inferred gates fall from 958 (4,546
+       bits) to 16 (78 bits) and the cells grow by about 8,800. Timing it at
+       ``clk_reg`` alone leaves no inferred gate on ``clk_core``.
+     - blocking
+     - the synthesis constraints stay as they were; the words on ``clk_reg``
+       that rest while idle, both crossings' held, shadow and destination
+       words and the status counts get gates written in the RTL.
+     - ``make synth`` (998 inferred gates on ``clk_core``, 17 written on
+       ``clk_core`` and 6 on ``clk_reg``), ``make check-floorplan`` (1,021
+       gates, test pins on ``scan_en``)
+   * - DR-20
+     - From a random start in a two-state simulation the reset synchronizer's
+       output can start low, so the clears never see an edge, and a flop
+       behind a gate that stays closed through reset keeps its start state.
+       The first tile header then carries a random tile number, exponent and
+       saturation count; the merged netlist fails this way on 5 of 8 seeds
+       too. A four-state run cannot show it, because X to 0 is an edge.
+     - serious
+     - every ``swd_clock_gate`` is open while its domain is in reset. The
+       gates that synthesis infers have no such term, so the testbench
+       asserts both resets before the first clock edge through the
+       ``test_mode`` bypass, which brings the edge to every clear.
+     - ``make own-start`` (the start run on the RTL and the layout's netlist
+       over eight seeds, a watch in every flop cell that fails a clear
+       released away from the reset value), ``make own-power`` (workload
+       from a random start), ``make own-xcheck`` (no gate enable unknown
+       after reset)
+   * - DR-21
+     - Per-bank BIST pin registers cost 525 flops, about 34,000 um2 of scan
+       flops, not 1.7% of the cells, and the one registered enable still
+       drives ``A_BIST_EN`` of all eight macros, so its flop keeps a delay
+       chain.
+     - minor
+     - the cost is stated as area and placed utilization (0.487 against the
+       check's 0.50); each bank registers its BIST access on its own
+       ``bist_select`` and its own ``A_BIST_EN`` on its own clock, and the
+       sequencer's enable changes one edge earlier, so ``A_BIST_EN`` keeps
+       its edges.
+     - ``test=bist`` (accesses in the first cycle after entry and at exit to
+       banks 0 and 7, the switch assertion in ``swd_sram``),
+       ``make check-floorplan``, ``make own-clocks`` after the clock tree

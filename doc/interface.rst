@@ -411,9 +411,10 @@ accepted write to either register clears it. Unused bits read 0.
 ``core_busy`` is 1 while any tile is in the core: loading, in its passes,
 waiting for or in its search, or while its record is not yet taken by the bus.
 ``fit_busy`` is 1 while a fit runs or its record waits. The status registers
-show the core's values through the status crossing, so they lag the core by
-a few ``clk_reg`` cycles; each read returns one coherent snapshot of all of
-them. ``cfg_pending`` is set from a write to a configuration
+show the core's values through the status crossing. Each read returns one
+coherent snapshot of all of them, taken by the core in a single cycle, and a
+read whose request is sampled 500 ns or more after a change in the core
+returns that change or a later one. ``cfg_pending`` is set from a write to a configuration
 register (or a reset of either domain) until the core holds that write.
 
 SRAM BIST port
@@ -423,17 +424,20 @@ Entry: the host raises ``bist_en`` and waits for ``bist_active``. The core
 finishes a tile in flight and its passes and search, accepts no new tile, and
 then gives the banks to the BIST port; ``bist_active`` rises at least two cycles
 after ``A_BIST_EN`` did. Accesses are taken in cycles in which ``bist_active``
-is high at the port and ``bist_men`` is set; others are ignored. An access
-reaches bank ``bist_bank``. Read data of an access sampled at edge n is on
-``bist_dout`` after edge n+4 and holds until the next read. A read and a write
-of one address in consecutive cycles are taken in order.
+is high at the port and ``bist_men`` is set; others are ignored. The first
+cycle after the edge at which ``bist_active`` rises can carry an access. An
+access reaches bank ``bist_bank``. Read data of an access sampled at edge n is
+on ``bist_dout`` after edge n+4 and holds until the next read. A read and a
+write of one address in consecutive cycles are taken in order.
 
 After a core reset ``bist_en`` is not taken until the reset has passed the
 core's reset synchronizer, so entry from reset takes two cycles more than
 entry from an idle core, and ``bist_active`` is low during the reset.
 
 Exit: the host lowers ``bist_en``. ``bist_active`` falls at the next edge, and
-the banks return to the core four cycles later. A running fit is never
+the banks return to the core four cycles later. An access offered in the cycle
+in which ``bist_en`` is lowered is still taken, because ``bist_active`` is high
+until that edge; one in the next cycle is ignored. A running fit is never
 disturbed by BIST. Spectrum contents after BIST are undefined, and the core
 treats the sets as empty.
 
@@ -451,7 +455,7 @@ Outcomes where requests meet
        first beat is accepted after the transfer lands uses the new one
    * - read of a status register while the core updates it
      - returns one snapshot of all status registers, taken by the core in a
-       single cycle
+       single cycle; a change during a transfer follows with the next one
    * - ``bist_en`` while a tile is loading or in its passes
      - the tile is finished and its record is sent; then BIST is entered
    * - ``bist_en`` in the cycle that a first beat is offered

@@ -428,9 +428,14 @@ Crossings, all through ``swd_sync`` (two flops) and ``swd_handshake``:
   acknowledge returns. The core captures the word into a shadow register when
   it sees the synchronized request and commits it three cycles later only if
   the request is still high, so a word torn by a reset is dropped.
-- status, core to register file: the same handshake in the other direction,
-  reloaded each time the previous transfer ends (about every 0.2 us), so a
-  read returns one snapshot taken in a single core cycle.
+- status, core to register file: the same handshake in the other direction.
+  The core takes a new snapshot, in a single core cycle, when the previous
+  transfer has ended and ``{cfg_valid, status}`` differs in any of its 132
+  bits from the word last sent, so a read returns one coherent snapshot and
+  the crossing rests while the core idles. A change during a transfer is sent
+  when that transfer has ended. After a reset of the core, and whenever the
+  core sees ``link_down`` (the register side was reset), the next word is
+  sent even if it is unchanged.
 - two levels in each handshake make it recover from a reset of either side:
   ``alive`` (source to destination) stays low after a source reset until the
   source has seen ``link_down``, and ``link_down`` (destination to source)
@@ -468,6 +473,15 @@ After ``rst_reg_n`` the status registers read their reset values until the
 first snapshot after the link has come back (under a microsecond), although
 the core kept counting. A rejected write does not set ``cfg_pending``.
 
+A status change is committed on the register side at most about 450 ns after
+it happened in the core. In the worst case the change comes one core cycle
+after a snapshot was taken, so it waits for that transfer to end (three
+``clk_reg`` cycles through the request synchronizer, one to capture, three to
+settle and commit, four for the request to fall and the acknowledge to follow,
+and about nine ``clk_core`` cycles on the other side, some 300 ns), and then
+takes seven ``clk_reg`` cycles and one ``clk_core`` cycle of its own. The
+interface rounds this to 500 ns.
+
 Modes and test
 --------------
 
@@ -489,20 +503,105 @@ Modes and test
 
 Every flop is a scan flop. There are eight chains, seven on ``clk_core`` and one
 on ``clk_reg``, none mixing clocks and none ending on a synchronizer's first
-stage. Every clock gate is ``sg13g2_slgcp_1`` behind ``swd_clock_gate`` with
-its test enable on ``scan_en``. Coarse gates near the root stop the clocks of
-the FFT engine and network, the peak search, the fit and each set of banks
-while they are idle, because between pushes the clock tree carries most of the
-power. Synthesis infers fine gates below them, with the same cell.
+stage. Every clock gate is ``sg13g2_slgcp_1`` with its test enable on
+``scan_en``. Coarse gates near the root stop the clocks of the FFT engine and
+network, the peak search, the fit and each set of banks while they are idle,
+because between pushes the clock tree carries most of the power. Synthesis
+infers fine gates below them, with the same cell, on ``clk_core``.
+
+Synthesis infers no gate on ``clk_reg``. ``test_mode`` reaches every clear
+through the reset bypass, and a clear that a crossing's exception covers gets
+no inferred gate. Timing ``test_mode`` at both clocks would move the problem to
+``clk_core`` (958 inferred gates fell to 16 in a trial), so the words that
+rest while idle have gates written in the RTL (``swd_clock_gate``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - clock
+     - flops behind it
+     - opens for
+   * - ``u_regs.u_port_gate``
+     - ``clk_reg``
+     - ``write_q``, ``address_q``, ``write_data_q`` (41)
+     - ``reg_req`` high
+   * - ``u_regs.u_registers_gate``
+     - ``clk_reg``
+     - configuration registers (99)
+     - a write access
+   * - ``u_regs.u_read_gate``
+     - ``clk_reg``
+     - ``reg_rdata`` (32)
+     - the first cycle of an access
+   * - ``u_config.u_transfer_gate``, ``u_status.u_shadow_gate``,
+       ``u_status.u_data_gate``
+     - ``clk_reg``
+     - held, shadow and destination words (99 and 2 x 132)
+     - a word taken, captured or committed
+   * - ``u_status.u_transfer_gate``, ``u_config.u_shadow_gate``,
+       ``u_config.u_data_gate``
+     - ``clk_core``
+     - held, shadow and destination words (132 and 2 x 99)
+     - a word taken, captured or committed
+   * - ``u_ctrl.u_tiles_gate``, ``u_pushes_gate``, ``u_frame_errors_gate``
+     - ``clk_core``
+     - the three status counts (96)
+     - a step of the count (``frame_errors`` only below its clamp)
+
+Synthesis folds the enable of a count into its adder and infers no gate there,
+which is why the counts have their own. The flops that stay on the free clocks
+are the reset and handshake synchronizers, the handshakes' control, the
+sequencer's state, the loader's beat count and ready, the result port's
+control and the BIST port registers (83 on ``clk_core`` and 27 on ``clk_reg``
+at synthesis).
+
+Every ``swd_clock_gate`` is open while the reset of its domain is asserted.
+The clears are asynchronous and act on their level in silicon, but a clear that
+is low from power-up is no edge for a simulator, so a flop behind a closed gate
+would keep its start state in a simulation from a random start. The gates that
+synthesis infers have no such term, so the testbench asserts both resets
+before the first clock edge through the ``test_mode`` bypass, which takes the
+pins to every clear as an edge, and then leaves test mode with the resets
+held.
 
 SRAM BIST: ``bist_en`` is registered at the edge. It is taken only while the
 sequencer is idle. A tile whose first beat has been accepted is finished first,
 no new tile is accepted once ``bist_en`` is seen, and ``bist_active`` reports
 entry. The wrapper holds ``A_MEN`` and ``A_BIST_MEN`` low for one cycle on each
-side of every change of ``A_BIST_EN``. One registered enable drives
-``A_BIST_EN`` of every bank. ``bist_bank`` selects only which bank's
-``A_BIST_MEN`` is asserted and which bank returns on ``bist_dout``.
-``A_BIST_CLK`` is the same gated net as ``A_CLK``. ``A_DLY`` is tied to 1.
+side of every change of ``A_BIST_EN``. The sequencer keeps one enable, which
+every bank registers into its own ``A_BIST_EN`` on its own clock, so all eight
+change at the same edge. The sequencer's enable changes one edge earlier and
+also holds every bank's gate open during BIST. ``bist_bank`` selects only
+which bank's ``A_BIST_MEN`` is asserted and which bank returns on
+``bist_dout``. ``A_BIST_CLK`` is the same gated net as ``A_CLK``. ``A_DLY`` is
+tied to 1.
+
+The BIST port registers stand beside the north pins on the balanced tree, like
+every port register. Each bank registers the access that its ``bist_select``
+marks (write and read enables, address, data and mask, 75 flops) on its own
+gated clock, so that every register that drives a macro is led by that macro's
+clock alone and none needs a delay chain. The edges are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - step
+   * - n
+     - port registers sample the access (``bist_active`` high, ``bist_men``)
+   * - n+1
+     - the bank's BIST pin registers and ``A_BIST_MEN``
+   * - n+2
+     - the macro reads or writes
+   * - n+3
+     - the bank's read register
+   * - n+4
+     - ``bist_dout``
+
+The BIST pin registers take 600 flops in the eight banks. With them the
+design has 6,435 flops and 30,327 cells at synthesis, 1,201,379 um2 with the
+macros, and the placed utilization is 0.487.
 
 Floorplan
 ---------

@@ -75,6 +75,7 @@ module swd
   swd_regs u_regs (
     .clk_reg    (clk_reg),
     .rst_reg_n  (reg_rst_n),
+    .scan_en    (scan_en),
     .reg_req    (reg_req),
     .reg_we     (reg_we),
     .reg_addr   (reg_addr),
@@ -157,6 +158,7 @@ module swd
   swd_ctrl u_ctrl (
     .clk                 (clk_core),
     .rst_n               (core_rst_n),
+    .scan_en             (scan_en),
     .cfg_valid           (cfg_valid),
     .bist_en             (bist_en),
     .trk_ready           (trk_ready),
@@ -205,6 +207,7 @@ module swd
 
   swd_clock_gate u_engine_clock_gate (
     .clk         (clk_core),
+    .rst_n       (core_rst_n),
     .enable      (engine_clock_enable),
     .test_enable (scan_en),
     .gated_clk   (engine_clk)
@@ -290,11 +293,11 @@ module swd
     .bist_dout      (bist_dout),
     .bist_active    (bist_active),
     .bank_select    (bist_select),
-    .pin_write      (bist_write),
-    .pin_read       (bist_read),
-    .pin_address    (bist_address),
-    .pin_data       (bist_data),
-    .pin_mask       (bist_mask),
+    .port_wen       (bist_write),
+    .port_ren       (bist_read),
+    .port_address   (bist_address),
+    .port_data      (bist_data),
+    .port_mask      (bist_mask),
     .bank_read_data (bank_read_data)
   );
 
@@ -338,6 +341,7 @@ module swd
 
   swd_clock_gate u_peak_clock_gate (
     .clk         (clk_core),
+    .rst_n       (core_rst_n),
     .enable      (peak_clk_enable),
     .test_enable (scan_en),
     .gated_clk   (peak_clk)
@@ -383,6 +387,7 @@ module swd
 
   swd_clock_gate u_fit_clock_gate (
     .clk         (clk_core),
+    .rst_n       (core_rst_n),
     .enable      (fit_clk_enable),
     .test_enable (scan_en),
     .gated_clk   (fit_clk)

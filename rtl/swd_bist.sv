@@ -1,4 +1,4 @@
-// SRAM BIST port: port registers, broadcast pin registers and the read data return.
+// SRAM BIST port: port registers, bank select and the read data return.
 module swd_bist (
   input  logic             clk,
   input  logic             rst_n,
@@ -15,24 +15,19 @@ module swd_bist (
   input  logic             bist_active,
 
   // BANKS
-  output logic [7:0]       bank_select,    // A_BIST_MEN of each bank at the next edge
-  output logic             pin_write,
-  output logic             pin_read,
-  output logic [8:0]       pin_address,
-  output logic [31:0]      pin_data,
-  output logic [31:0]      pin_mask,
+  output logic [7:0]       bank_select,    // the bank's pin registers take the access at the next edge
+  output logic             port_wen,
+  output logic             port_ren,
+  output logic [8:0]       port_address,
+  output logic [31:0]      port_data,
+  output logic [31:0]      port_mask,
   input  logic [7:0][31:0] bank_read_data
 );
 
   // PORT REGISTERS
   logic        port_active;      // bist_active in the cycle the access was offered
   logic        port_men;
-  logic        port_wen;
-  logic        port_ren;
   logic [2:0]  port_bank;
-  logic [8:0]  port_address;
-  logic [31:0] port_data;
-  logic [31:0] port_mask;
   logic        access;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -63,28 +58,9 @@ module swd_bist (
     end
   end
 
-  // BROADCAST PIN REGISTERS
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      pin_write <= 1'b0;
-      pin_read <= 1'b0;
-    end else if (access) begin
-      pin_write <= port_wen;
-      pin_read <= port_ren;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (access) begin
-      pin_address <= port_address;
-      pin_data <= port_data;
-      pin_mask <= port_mask;
-    end
-  end
-
   // READ RETURN
-  // Pin register, macro and read register follow the port register, so the word reaches
-  // bist_dout four edges after the port sampled the access.
+  // The bank's pin register, macro and read register follow the port register, so the word
+  // reaches bist_dout four edges after the port sampled the access.
   logic [3:1]      read_valid;
   logic [3:1][2:0] read_bank;
 

@@ -4,6 +4,7 @@ module swd_ctrl
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        cfg_valid,
   input  logic        bist_en,              // raw port
 
@@ -300,6 +301,7 @@ module swd_ctrl
   // BIST ENTRY AND EXIT
   // The banks idle for two cycles before A_BIST_EN rises and after it falls, and bist_active
   // rises two cycles after A_BIST_EN. bist_active falls at the edge that sees bist_en low.
+  // Each bank registers bist_enable into its A_BIST_EN, so bist_enable changes one edge early.
   logic       core_idle;
   logic [1:0] bist_count;
 
@@ -329,10 +331,12 @@ module swd_ctrl
         end
         BIST_QUIESCE: begin
           bist_count <= bist_count - 2'd1;
+          if (bist_count == 2'd1) begin
+            bist_enable <= 1'b1;
+          end
           if (bist_count == 2'd0) begin
             bist_state <= BIST_ENTER;
             bist_count <= 2'd1;
-            bist_enable <= 1'b1;
           end
         end
         BIST_ENTER: begin
@@ -349,7 +353,7 @@ module swd_ctrl
         end
         default: begin
           bist_count <= bist_count - 2'd1;
-          if (bist_count == 2'd1) begin
+          if (bist_count == 2'd2) begin
             bist_enable <= 1'b0;
           end
           if (bist_count == 2'd0) begin
@@ -361,35 +365,76 @@ module swd_ctrl
   end
 
   // STATUS COUNTERS
+  // Each count has a gate of its own that opens for a step, because synthesis folds the enable of
+  // a count into its adder and would leave the flops on the free clock.
   logic [31:0] saturations;
   logic [31:0] tiles;
   logic [31:0] frame_errors;
   logic [31:0] pushes;
   logic [32:0] saturation_total;
+  logic        frame_error_counted;
+  logic        tiles_clk;
+  logic        frame_errors_clk;
+  logic        pushes_clk;
 
   always_comb begin
     saturation_total = {1'b0, saturations} + 33'(peak_saturations);
+    frame_error_counted = frame_error & (frame_errors != 32'hffff_ffff);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       saturations <= '0;
+    end else if (search_starts) begin
+      saturations <= saturation_total[32] ? 32'hffff_ffff : saturation_total[31:0];
+    end
+  end
+
+  swd_clock_gate u_tiles_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (tile_record_sent),
+    .test_enable (scan_en),
+    .gated_clk   (tiles_clk)
+  );
+
+  swd_clock_gate u_frame_errors_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (frame_error_counted),
+    .test_enable (scan_en),
+    .gated_clk   (frame_errors_clk)
+  );
+
+  swd_clock_gate u_pushes_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (fit_record_sent),
+    .test_enable (scan_en),
+    .gated_clk   (pushes_clk)
+  );
+
+  always_ff @(posedge tiles_clk or negedge rst_n) begin
+    if (!rst_n) begin
       tiles <= '0;
+    end else begin
+      tiles <= tiles + 32'd1;
+    end
+  end
+
+  always_ff @(posedge frame_errors_clk or negedge rst_n) begin
+    if (!rst_n) begin
       frame_errors <= '0;
+    end else begin
+      frame_errors <= frame_errors + 32'd1;
+    end
+  end
+
+  always_ff @(posedge pushes_clk or negedge rst_n) begin
+    if (!rst_n) begin
       pushes <= '0;
     end else begin
-      if (search_starts) begin
-        saturations <= saturation_total[32] ? 32'hffff_ffff : saturation_total[31:0];
-      end
-      if (tile_record_sent) begin
-        tiles <= tiles + 32'd1;
-      end
-      if (frame_error && frame_errors != 32'hffff_ffff) begin
-        frame_errors <= frame_errors + 32'd1;
-      end
-      if (fit_record_sent) begin
-        pushes <= pushes + 32'd1;
-      end
+      pushes <= pushes + 32'd1;
     end
   end
 

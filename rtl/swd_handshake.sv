@@ -1,7 +1,9 @@
 // Four-phase handshake that carries a held word from one clock domain to another.
 module swd_handshake #(
-  parameter int WIDTH = 1
+  parameter int WIDTH = 1,
+  parameter bit ON_CHANGE = 1'b0              // take only a changed word, or any word after a link event
 ) (
+  input  logic             test_enable,         // scan_en, opens the gates during shift
   input  logic             source_clk,
   input  logic             source_rst_n,
   input  logic             source_load,         // take source_data when not busy
@@ -80,7 +82,48 @@ module swd_handshake #(
   );
 
   // SOURCE SIDE
+  logic source_new;
+  logic source_take;        // source_data is taken at this edge
+  logic transfer_clk;
+
   assign source_busy = (source_state != SOURCE_IDLE) || acknowledge_seen || link_down_seen;
+  assign source_take = (source_state == SOURCE_IDLE) && source_load && !source_busy && source_new;
+
+  // A word equal to the one last sent is sent again only after a source reset or a link_down,
+  // because the destination may have been reset since.
+  if (ON_CHANGE) begin : g_on_change
+    logic resend;
+
+    always_ff @(posedge source_clk or negedge source_rst_n) begin
+      if (!source_rst_n) begin
+        resend <= 1'b1;
+      end else if (link_down_seen) begin
+        resend <= 1'b1;
+      end else if (source_take) begin
+        resend <= 1'b0;
+      end
+    end
+
+    assign source_new = resend || (source_data != transfer);
+  end else begin : g_every_load
+    assign source_new = 1'b1;
+  end
+
+  swd_clock_gate u_transfer_gate (
+    .clk         (source_clk),
+    .rst_n       (source_rst_n),
+    .enable      (source_take),
+    .test_enable (test_enable),
+    .gated_clk   (transfer_clk)
+  );
+
+  always_ff @(posedge transfer_clk or negedge source_rst_n) begin
+    if (!source_rst_n) begin
+      transfer <= '0;
+    end else begin
+      transfer <= source_data;
+    end
+  end
 
   // After its reset the source keeps alive low until it has seen link_down high.
   // The destination has then dropped any capture or acknowledge of the old request.
@@ -90,7 +133,6 @@ module swd_handshake #(
       source_state <= SOURCE_LINK;
       request <= 1'b0;
       alive <= 1'b0;
-      transfer <= '0;
     end else begin
       case (source_state)
         SOURCE_LINK: begin
@@ -100,8 +142,7 @@ module swd_handshake #(
           end
         end
         SOURCE_IDLE: begin
-          if (source_load && !source_busy) begin
-            transfer <= source_data;
+          if (source_take) begin
             request <= 1'b1;
             source_state <= SOURCE_REQUEST;
           end
@@ -136,6 +177,47 @@ module swd_handshake #(
   end
 
   // DESTINATION SIDE
+  logic capture;            // transfer is taken into the shadow at this edge
+  logic commit;             // the shadow is committed at this edge
+  logic shadow_clk;
+  logic data_clk;
+
+  assign capture = alive_seen && (destination_state == DESTINATION_IDLE) && !link_down && request_seen;
+  assign commit = alive_seen && (destination_state == DESTINATION_SETTLE) && request_seen
+                && (settle_count == SETTLE_LAST);
+
+  swd_clock_gate u_shadow_gate (
+    .clk         (destination_clk),
+    .rst_n       (destination_rst_n),
+    .enable      (capture),
+    .test_enable (test_enable),
+    .gated_clk   (shadow_clk)
+  );
+
+  swd_clock_gate u_data_gate (
+    .clk         (destination_clk),
+    .rst_n       (destination_rst_n),
+    .enable      (commit),
+    .test_enable (test_enable),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge shadow_clk or negedge destination_rst_n) begin
+    if (!destination_rst_n) begin
+      shadow <= '0;
+    end else begin
+      shadow <= transfer;
+    end
+  end
+
+  always_ff @(posedge data_clk or negedge destination_rst_n) begin
+    if (!destination_rst_n) begin
+      destination_data <= '0;
+    end else begin
+      destination_data <= shadow;
+    end
+  end
+
   // The word is captured into the shadow when the request is seen and committed
   // three cycles later only if the request is still seen high. The last check
   // samples the request a full cycle after the capture, so a source reset that
@@ -146,8 +228,6 @@ module swd_handshake #(
       acknowledge <= 1'b0;
       link_down <= 1'b1;
       settle_count <= '0;
-      shadow <= '0;
-      destination_data <= '0;
       destination_update <= 1'b0;
     end else begin
       destination_update <= 1'b0;
@@ -161,7 +241,6 @@ module swd_handshake #(
             if (link_down) begin
               link_down <= request_seen;
             end else if (request_seen) begin
-              shadow <= transfer;
               settle_count <= '0;
               destination_state <= DESTINATION_SETTLE;
             end
@@ -170,7 +249,6 @@ module swd_handshake #(
             if (!request_seen) begin
               destination_state <= DESTINATION_IDLE;
             end else if (settle_count == SETTLE_LAST) begin
-              destination_data <= shadow;
               destination_update <= 1'b1;
               acknowledge <= 1'b1;
               destination_state <= DESTINATION_ACKNOWLEDGE;

@@ -4,6 +4,7 @@ module swd_regs
 (
   input  logic        clk_reg,
   input  logic        rst_reg_n,
+  input  logic        scan_en,
   input  logic        reg_req,
   input  logic        reg_we,
   input  logic [7:0]  reg_addr,
@@ -28,15 +29,32 @@ module swd_regs
   logic        access;        // first cycle of a request, the acknowledge rises at its end
   logic        write_access;
   logic [31:0] read_data;
+  logic        port_clk;
 
   always_ff @(posedge clk_reg or negedge rst_reg_n) begin
     if (!rst_reg_n) begin
       request_q <= 1'b0;
+    end else begin
+      request_q <= reg_req;
+    end
+  end
+
+  // The fields load only while reg_req is high, so they rest between accesses. An access uses
+  // the fields of the edge at which request_q rises, an edge at which reg_req was high.
+  swd_clock_gate u_port_gate (
+    .clk         (clk_reg),
+    .rst_n       (rst_reg_n),
+    .enable      (reg_req),
+    .test_enable (scan_en),
+    .gated_clk   (port_clk)
+  );
+
+  always_ff @(posedge port_clk or negedge rst_reg_n) begin
+    if (!rst_reg_n) begin
       write_q <= 1'b0;
       address_q <= '0;
       write_data_q <= '0;
     end else begin
-      request_q <= reg_req;
       write_q <= reg_we;
       address_q <= reg_addr;
       write_data_q <= reg_wdata;
@@ -74,6 +92,7 @@ module swd_regs
   logic     core_configured_seen;
   logic     config_pending;
   logic     config_update;
+  logic     registers_clk;
 
   assign config_load = config_dirty || !core_configured_seen;
   assign config_taken = config_load && !config_busy;
@@ -82,7 +101,6 @@ module swd_regs
   // A write in the cycle of a load sets dirty again, so the next transfer carries it.
   always_ff @(posedge clk_reg or negedge rst_reg_n) begin
     if (!rst_reg_n) begin
-      registers <= CFG_RESET;
       write_rejected <= 1'b0;
       config_dirty <= 1'b1;
     end else begin
@@ -93,8 +111,6 @@ module swd_regs
         case (address_q)
           ADDR_BAND: begin
             if (band_allowed) begin
-              registers.band_lo <= band_low;
-              registers.band_hi <= band_high;
               write_rejected <= 1'b0;
               config_dirty <= 1'b1;
             end else begin
@@ -103,25 +119,13 @@ module swd_regs
           end
           ADDR_WAVENUMBER: begin
             if (wavenumber_allowed) begin
-              registers.wn_lo <= wavenumber_low;
-              registers.wn_hi <= wavenumber_high;
-              registers.direction <= write_data_q[16];
               write_rejected <= 1'b0;
               config_dirty <= 1'b1;
             end else begin
               write_rejected <= 1'b1;
             end
           end
-          ADDR_VSCALE: begin
-            registers.vscale <= write_data_q[15:0];
-            config_dirty <= 1'b1;
-          end
-          ADDR_FSTEP: begin
-            registers.fstep <= write_data_q;
-            config_dirty <= 1'b1;
-          end
-          ADDR_FIT_V0: begin
-            registers.fit_v0 <= write_data_q;
+          ADDR_VSCALE, ADDR_FSTEP, ADDR_FIT_V0: begin
             config_dirty <= 1'b1;
           end
           default: begin
@@ -131,10 +135,53 @@ module swd_regs
     end
   end
 
+  // The registers are clocked only by a write.
+  swd_clock_gate u_registers_gate (
+    .clk         (clk_reg),
+    .rst_n       (rst_reg_n),
+    .enable      (write_access),
+    .test_enable (scan_en),
+    .gated_clk   (registers_clk)
+  );
+
+  always_ff @(posedge registers_clk or negedge rst_reg_n) begin
+    if (!rst_reg_n) begin
+      registers <= CFG_RESET;
+    end else begin
+      case (address_q)
+        ADDR_BAND: begin
+          if (band_allowed) begin
+            registers.band_lo <= band_low;
+            registers.band_hi <= band_high;
+          end
+        end
+        ADDR_WAVENUMBER: begin
+          if (wavenumber_allowed) begin
+            registers.wn_lo <= wavenumber_low;
+            registers.wn_hi <= wavenumber_high;
+            registers.direction <= write_data_q[16];
+          end
+        end
+        ADDR_VSCALE: begin
+          registers.vscale <= write_data_q[15:0];
+        end
+        ADDR_FSTEP: begin
+          registers.fstep <= write_data_q;
+        end
+        ADDR_FIT_V0: begin
+          registers.fit_v0 <= write_data_q;
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
   // CONFIGURATION CROSSING
   swd_handshake #(
     .WIDTH(CONFIG_WIDTH)
   ) u_config (
+    .test_enable       (scan_en),
     .source_clk        (clk_reg),
     .source_rst_n      (rst_reg_n),
     .source_load       (config_load),
@@ -167,9 +214,12 @@ module swd_regs
   swd_status_t             snapshot;
   logic                    snapshot_configured;
 
+  // The status word is sent only when it has changed, so the crossing rests while the core idles.
   swd_handshake #(
-    .WIDTH(STATUS_WIDTH)
+    .WIDTH    (STATUS_WIDTH),
+    .ON_CHANGE(1'b1)
   ) u_status (
+    .test_enable       (scan_en),
     .source_clk        (clk_core),
     .source_rst_n      (rst_core_n),
     .source_load       (1'b1),
@@ -205,15 +255,29 @@ module swd_regs
   // ACKNOWLEDGE
   // reg_rdata is loaded once per request and holds while reg_ack is high. A write
   // returns the register's value from before the write.
+  logic read_clk;
+
   always_ff @(posedge clk_reg or negedge rst_reg_n) begin
     if (!rst_reg_n) begin
       reg_ack <= 1'b0;
-      reg_rdata <= '0;
     end else begin
       reg_ack <= request_q;
-      if (access) begin
-        reg_rdata <= read_data;
-      end
+    end
+  end
+
+  swd_clock_gate u_read_gate (
+    .clk         (clk_reg),
+    .rst_n       (rst_reg_n),
+    .enable      (access),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_reg_n) begin
+    if (!rst_reg_n) begin
+      reg_rdata <= '0;
+    end else begin
+      reg_rdata <= read_data;
     end
   end
 

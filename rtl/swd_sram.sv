@@ -1,4 +1,4 @@
-// One SRAM bank with its pin registers, read register, clock gate and BIST guard.
+// One SRAM bank with its pin registers, BIST pin registers, read register, clock gate and BIST guard.
 module swd_sram (
   input  logic        clk,
   input  logic        rst_n,
@@ -8,7 +8,7 @@ module swd_sram (
   input  logic        request_write,
   input  logic [8:0]  request_address,
   input  logic [31:0] request_data,
-  input  logic        bist_enable,     // A_BIST_EN, shared by every bank
+  input  logic        bist_enable,     // from the sequencer, one edge ahead of A_BIST_EN
   input  logic        bist_select,     // BIST access to this bank at the next edge
   input  logic        bist_write,
   input  logic        bist_read,
@@ -27,14 +27,16 @@ module swd_sram (
   logic pin_write;
   logic pin_read;
   logic pin_bist_memory_enable;
+  logic pin_bist_enable;
   logic read_pending;
 
   always_comb begin
-    clock_enable = request | pin_memory_enable | pin_bist_memory_enable | read_pending | bist_enable;
+    clock_enable = request | pin_memory_enable | pin_bist_memory_enable | read_pending | bist_enable | pin_bist_enable;
   end
 
   swd_clock_gate u_clock_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (clock_enable),
     .test_enable (scan_en),
     .gated_clk   (bank_clk)
@@ -50,12 +52,14 @@ module swd_sram (
       pin_write <= 1'b0;
       pin_read <= 1'b0;
       pin_bist_memory_enable <= 1'b0;
+      pin_bist_enable <= 1'b0;
       read_pending <= 1'b0;
     end else begin
       pin_memory_enable <= request & core_access;
       pin_write <= request & core_access & request_write;
       pin_read <= request & core_access & !request_write;
-      pin_bist_memory_enable <= bist_select & bist_enable;
+      pin_bist_memory_enable <= bist_select & pin_bist_enable;
+      pin_bist_enable <= bist_enable;
       read_pending <= pin_read | pin_bist_memory_enable;
     end
   end
@@ -66,6 +70,33 @@ module swd_sram (
     end
     if (request & request_write) begin
       pin_data <= request_data;
+    end
+  end
+
+  // BIST PIN REGISTERS
+  // Each bank registers its own BIST access on its own clock, so that only this macro's clock
+  // leads these registers, as it leads the functional pin registers.
+  logic        pin_bist_write;
+  logic        pin_bist_read;
+  logic [8:0]  pin_bist_address;
+  logic [31:0] pin_bist_data;
+  logic [31:0] pin_bist_mask;
+
+  always_ff @(posedge bank_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pin_bist_write <= 1'b0;
+      pin_bist_read <= 1'b0;
+    end else if (bist_select) begin
+      pin_bist_write <= bist_write;
+      pin_bist_read <= bist_read;
+    end
+  end
+
+  always_ff @(posedge bank_clk) begin
+    if (bist_select) begin
+      pin_bist_address <= bist_address;
+      pin_bist_data <= bist_data;
+      pin_bist_mask <= bist_mask;
     end
   end
 
@@ -83,13 +114,13 @@ module swd_sram (
     .A_DOUT      (macro_dout),
     .A_BM        ({32{1'b1}}),
     .A_BIST_CLK  (bank_clk),
-    .A_BIST_EN   (bist_enable),
+    .A_BIST_EN   (pin_bist_enable),
     .A_BIST_MEN  (pin_bist_memory_enable),
-    .A_BIST_WEN  (bist_write),
-    .A_BIST_REN  (bist_read),
-    .A_BIST_ADDR (bist_address),
-    .A_BIST_DIN  (bist_data),
-    .A_BIST_BM   (bist_mask)
+    .A_BIST_WEN  (pin_bist_write),
+    .A_BIST_REN  (pin_bist_read),
+    .A_BIST_ADDR (pin_bist_address),
+    .A_BIST_DIN  (pin_bist_data),
+    .A_BIST_BM   (pin_bist_mask)
   );
 
   // READ REGISTER
@@ -101,7 +132,7 @@ module swd_sram (
   // The macro takes no access in the cycle before or after A_BIST_EN changes.
   bist_switch_quiet : assert property (
     @(posedge clk) disable iff (!rst_n)
-    (bist_enable == $past(bist_enable))
+    (pin_bist_enable == $past(pin_bist_enable))
     || (!pin_memory_enable && !pin_bist_memory_enable && !$past(pin_memory_enable) && !$past(pin_bist_memory_enable))
   );
 

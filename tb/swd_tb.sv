@@ -31,8 +31,8 @@ module swd_tb;
   end
 
   // PORTS
-  logic rst_core_n = 1'b0;
-  logic rst_reg_n = 1'b0;
+  logic rst_core_n = 1'b1;
+  logic rst_reg_n = 1'b1;
   logic trk_valid = 1'b0;
   logic trk_ready;
   logic [31:0] trk_data = '0;
@@ -58,7 +58,7 @@ module swd_tb;
   logic [31:0] bist_bm = '0;
   logic [31:0] bist_dout;
   logic scan_en = 1'b0;
-  logic test_mode = 1'b0;
+  logic test_mode = 1'b1;             // until power_on has asserted the resets
   logic [7:0] scan_in = '0;
   logic [7:0] scan_out;
 
@@ -245,6 +245,13 @@ module swd_tb;
     return int'(case_writes[index][59:40]);
   endfunction
 
+  // STATUS AGE
+  // Every read whose request is sampled this long after a change of the core's status returns it.
+  localparam longint STATUS_AGE_NS = 500;
+  longint tile_record_ns [$];        // last word of each tile record since core reset taken
+  longint reg_request_ns = 0;        // reg_req of the latest access raised
+  longint status_age_max_ns = 0;     // oldest TILES read seen
+
   // EXPECTED RECORDS
   // Tile records and fit records are kept in two queues, because a fit record may pass
   // the tile records of the next push.
@@ -317,6 +324,7 @@ module swd_tb;
     expect_fit_lengths.delete();
     expect_fit_after.delete();
     last_tile_done.delete();
+    tile_record_ns.delete();
     tile_open_ns.delete();
     tiles_expected = 0;
     monitor_state = AT_HEADER;
@@ -379,6 +387,7 @@ module swd_tb;
       if (monitor_state == IN_TILE) begin
         tiles_seen++;
         if (monitor_last_tile) last_tile_done.push_back(longint'(cycle));
+        tile_record_ns.push_back(now_ns());
       end else begin
         fits_seen++;
       end
@@ -593,6 +602,7 @@ module swd_tb;
     if (rst_reg_n) begin
       settled = reg_reset_age > 3;
       reg_req = 1'b1;
+      reg_request_ns = now_ns();
       reg_we = write;
       reg_addr = address;
       reg_wdata = wdata;
@@ -739,6 +749,23 @@ module swd_tb;
     reg_rdata_seen <= reg_rdata;
   end
 
+  // A TILES read must count every tile record sent STATUS_AGE_NS before its request.
+  task automatic check_status_age(input logic [31:0] value);
+    int due;
+    due = 0;
+    foreach (tile_record_ns[i]) if (tile_record_ns[i] + STATUS_AGE_NS <= reg_request_ns) due = i + 1;
+    if (value < 32'(due)) fail($sformatf("TILES reads %0d, although %0d tile records were sent %0d ns before the request", value, due, STATUS_AGE_NS));
+    if (value < 32'(tile_record_ns.size()) && reg_request_ns - tile_record_ns[value] > status_age_max_ns)
+      status_age_max_ns = reg_request_ns - tile_record_ns[value];
+  endtask
+
+  // A framing error from one stray beat, which changes the status once
+  task automatic stray_beat();
+    @(negedge clk_core);
+    stray_beats = 1;
+    while (stray_beats > 0) core_edge();
+  endtask
+
   // CASE STREAM
   // Register writes of the case are applied before their beat is offered, each group
   // followed by a wait for cfg_pending to clear.
@@ -784,9 +811,17 @@ module swd_tb;
   endtask
 
   // RESETS
+  // A reset that is low from time zero is no edge, and a reset synchronizer may start low, so in
+  // simulation a flop behind a gate that is closed in reset would keep its start state, although
+  // its clear is a level in silicon. Both resets are therefore asserted before the first clock
+  // edge through the test-mode bypass, which takes the pins to every clear, and the bench leaves
+  // test mode with both resets still low.
   task automatic power_on();
+    #(1ns);
     rst_core_n = 1'b0;
     rst_reg_n = 1'b0;
+    #(1ns);
+    test_mode = 1'b0;
     reset_register_model();
     repeat (6) reg_edge();
     @(negedge clk_core);
@@ -890,6 +925,11 @@ module swd_tb;
 
   task automatic bist_access(input int bank, input bit enable, input bit write, input bit read, input int address, input logic [31:0] data, input logic [31:0] mask);
     core_edge();
+    bist_drive(bank, enable, write, read, address, data, mask);
+  endtask
+
+  // Drives an access in the cycle that follows the current edge.
+  task automatic bist_drive(input int bank, input bit enable, input bit write, input bit read, input int address, input logic [31:0] data, input logic [31:0] mask);
     bist_bank = 3'(bank);
     bist_men = enable;
     bist_wen = write;
@@ -942,6 +982,27 @@ module swd_tb;
       if (trk_ready !== 1'b0) fail("trk_ready high before the banks are back from BIST");
       core_edge();
     end
+  endtask
+
+  // Reads in the last cycle before bist_en falls and in the cycle that it falls, both taken,
+  // then a read in the next cycle, which bist_active low refuses, so bist_dout holds.
+  task automatic bist_exit_with_reads(input int bank, input int first, input int second, input int refused);
+    if (bist_memory[bank][second] === bist_memory[bank][refused]) fail("BIST exit reads chosen with equal data");
+    bist_access(bank, 1'b1, 1'b0, 1'b1, first, '0, '0);
+    core_edge();
+    bist_en = 1'b0;
+    bist_drive(bank, 1'b1, 1'b0, 1'b1, second, '0, '0);
+    core_edge();
+    if (bist_active !== 1'b0) fail("bist_active did not fall at the edge after bist_en fell");
+    bist_bank = 3'(bank);
+    bist_men = 1'b1;
+    bist_wen = 1'b0;
+    bist_ren = 1'b1;
+    bist_addr = 9'(refused);
+    bist_idle();
+    repeat (6) core_edge();
+    if (bist_due_cycle.size() != 0) fail("BIST reads still due after exit");
+    bist_checking = 1'b0;
   endtask
 
   function automatic logic [31:0] bist_pattern(int bank, int address, int round);
@@ -1152,6 +1213,7 @@ module swd_tb;
               reg_read(ADDR_TILES, value);
               if (value < last_tiles) fail($sformatf("TILES went back from %0d to %0d", last_tiles, value));
               last_tiles = value;
+              check_status_age(value);
             end
             default: check_register(8'(next_random() % 6));
           endcase
@@ -1163,6 +1225,8 @@ module swd_tb;
     if (!fit_busy_seen) fail("STATUS.fit_busy never seen during the fit");
     check_configuration_registers();
     check_counters(3 + case_frame_errors);
+
+    $display("status age up to %0d ns in TILES reads", status_age_max_ns);
 
     // The next push takes the configuration that landed before its first beat.
     restore_configuration();
@@ -1212,6 +1276,16 @@ module swd_tb;
     check_configuration_registers();
     check_counters(case_frame_errors);
 
+    // Resets during a status transfer, which the core starts for a framing error
+    for (int offset = 0; offset < 8; offset++) begin
+      stray_beat();
+      #((3.0 + 37.0 * offset) * 1ns);
+      pulse_core_reset(0.3, 0);
+      check_ready_after_core_reset();
+      wait_configured();
+      check_counters(0);
+    end
+
     // In test mode the resets reach the flops without their synchronizers.
     test_mode = 1'b1;
     pulse_core_reset(0.5, 0);
@@ -1234,6 +1308,7 @@ module swd_tb;
     logic [31:0] value;
     bit done;
     realtime asserted;
+    int frame_errors;
     load_case("short");
     watchdog_us = 2500.0;
     power_on();
@@ -1284,6 +1359,20 @@ module swd_tb;
     run_case(1);
     check_configuration_registers();
     check_counters(2 * case_frame_errors);
+
+    // Resets during a status transfer. The core's status does not change afterwards, so the
+    // counts come back only if the crossing sends its word again after the reset.
+    frame_errors = 2 * case_frame_errors;
+    for (int offset = 0; offset < 8; offset++) begin
+      stray_beat();
+      frame_errors++;
+      #((3.0 + 37.0 * offset) * 1ns);
+      assert_reg_reset();
+      #(4.0 * reg_period_ns * 1ns);
+      rst_reg_n = 1'b1;
+      wait_configured();
+      check_counters(frame_errors);
+    end
   endtask
 
   task automatic test_reset_both();
@@ -1345,6 +1434,13 @@ module swd_tb;
     core_edge();
     bist_en = 1'b1;
     bist_enter(1);
+
+    // Accesses from the first cycle after entry, to bank 0 and bank 7
+    bist_drive(0, 1'b1, 1'b1, 1'b0, 3, 32'h0123_4567, '1);
+    bist_access(7, 1'b1, 1'b1, 1'b0, 5, 32'h89ab_cdef, '1);
+    bist_access(0, 1'b1, 1'b0, 1'b1, 3, '0, '0);
+    bist_access(7, 1'b1, 1'b0, 1'b1, 5, '0, '0);
+    bist_idle();
     wait_status(32'h4, 32'h4, "bist_active");
 
     // Every bank through the BIST port
@@ -1379,7 +1475,7 @@ module swd_tb;
     for (int bank = 0; bank < 8; bank++)
       for (int address = 0; address < 512; address += 17)
         bist_access(bank, 1'b1, 1'b0, 1'b1, address, '0, '0);
-    bist_exit();
+    bist_exit_with_reads(7, 200, 201, 202);
     if (bist_reads_checked < 8 * 512) fail($sformatf("only %0d BIST reads checked", bist_reads_checked));
     wait_status(32'h4, 32'h0, "BIST ended");
 
@@ -1404,7 +1500,7 @@ module swd_tb;
       bist_access(address % 8, 1'b1, 1'b1, 1'b0, address, bist_pattern(address % 8, address, 5), '1);
       bist_access(address % 8, 1'b1, 1'b0, 1'b1, address, '0, '0);
     end
-    bist_exit();
+    bist_exit_with_reads(0, 0, 8, 16);
     wait_beats(beat_count, case_limit_cycles());
     wait_results(case_limit_cycles());
 
@@ -1454,6 +1550,20 @@ module swd_tb;
     check_counters(0);
   endtask
 
+  // Reset values after power-up, the short run of the random-start checks
+  task automatic test_start();
+    logic [31:0] status;
+    watchdog_us = 100.0;
+    power_on();
+    wait_configured();
+    check_configuration_registers();
+    for (int address = ADDR_SATURATIONS; address <= ADDR_PUSHES; address++) check_register(8'(address));
+    read_status(status);
+    if (status !== 32'h10) fail($sformatf("STATUS %h after power-up", status));
+    wait_core_cycles(4);
+    if (trk_ready !== 1'b1 || res_valid !== 1'b0 || bist_active !== 1'b0) fail("trk_ready, res_valid or bist_active not at rest after power-up");
+  endtask
+
   // CORE BUSY
   // A tile is in the core from its first beat until the last word of its record is taken.
   // A read counts only when its snapshot must fall in that span: the tile opened 2 us before
@@ -1463,6 +1573,7 @@ module swd_tb;
 
   task automatic watch_core_busy();
     logic [31:0] status;
+    logic [31:0] value;
     longint request_ns;
     while (busy_watch) begin
       request_ns = now_ns();
@@ -1471,7 +1582,9 @@ module swd_tb;
         busy_reads++;
         if (!status[1]) fail($sformatf("STATUS %h shows no core_busy while tile %0d is in the core", status, tiles_seen));
       end
-      repeat (8) reg_edge();
+      reg_read(ADDR_TILES, value);
+      check_status_age(value);
+      repeat (int'(next_random() % 8)) reg_edge();
     end
   endtask
 
@@ -1489,6 +1602,7 @@ module swd_tb;
       watch_core_busy();
     join
     if (busy_reads == 0) fail("STATUS never read while a tile was in the core");
+    $display("status age up to %0d ns in TILES reads", status_age_max_ns);
     check_counters(case_frame_errors);
   endtask
 
@@ -1505,6 +1619,7 @@ module swd_tb;
       "reset_core": test_reset_core();
       "reset_reg": test_reset_reg();
       "reset_both": test_reset_both();
+      "start": test_start();
       "bist": test_bist();
       "limits", "direction", "shortpush", "cfgchange", "short": test_case(test_name);
       default: fail($sformatf("unknown test %s", test_name));

@@ -100,6 +100,27 @@ module xcheck_tb;
     end
   end
 
+  // CLOCK GATE ENABLES
+  // A watch is bound into every gating cell, explicit or inferred. An unknown enable after reset
+  // would clock unknown values into the flops behind the gate.
+  bit gate_watch = 1'b0;
+  int gates = 0;
+  int gate_samples = 0;
+  int gate_unknowns = 0;
+
+  function automatic void gate_seen();
+    gates++;
+  endfunction
+
+  function automatic void gate_sample(input string name, input logic enable, input logic test_enable);
+    if (!gate_watch) return;
+    gate_samples++;
+    if ($isunknown({enable, test_enable})) begin
+      gate_unknowns++;
+      if (gate_unknowns <= 10) $display("unknown enable %b, test enable %b of %s at %0.2f ns", enable, test_enable, name, $realtime);
+    end
+  endfunction
+
   // REGISTER ACCESS
   int errors = 0;
 
@@ -141,6 +162,7 @@ module xcheck_tb;
     #(1ns);
     core_watch = 1'b1;
     reg_watch = 1'b1;
+    gate_watch = 1'b1;
 
     // Resets longer than their minimum of four cycles, released apart
     repeat (8) @(negedge clk_core);
@@ -166,10 +188,13 @@ module xcheck_tb;
 
     // RESULT
     if (samples == 0) fail("no output was sampled");
-    if (errors == 0 && unknowns == 0) begin
-      $display("XCHECK PASS: %0d samples of control outputs, none unknown", samples);
+    if (gates == 0 || gate_samples == 0) fail("no clock gate was watched");
+    if (errors == 0 && unknowns == 0 && gate_unknowns == 0) begin
+      $display("XCHECK PASS: %0d samples of control outputs and %0d of the enables of %0d clock gates, none unknown",
+               samples, gate_samples, gates);
     end else begin
-      $display("XCHECK FAIL: %0d of %0d samples unknown, %0d other errors", unknowns, samples, errors);
+      $display("XCHECK FAIL: %0d of %0d samples unknown, %0d of %0d clock gate enables unknown, %0d other errors",
+               unknowns, samples, gate_unknowns, gate_samples, errors);
       $error("four-state check failed");
     end
     $finish;
@@ -184,3 +209,22 @@ module xcheck_tb;
   end
 
 endmodule
+
+// Enable watch of one gating cell
+module xcheck_gate_watch (
+  input logic CLK,
+  input logic GATE,
+  input logic SCE
+);
+
+  initial xcheck_tb.gate_seen();
+
+  always @(posedge CLK) xcheck_tb.gate_sample($sformatf("%m"), GATE, SCE);
+
+endmodule
+
+bind sg13g2_slgcp_1 xcheck_gate_watch u_enable_watch (
+  .CLK (CLK),
+  .GATE(GATE),
+  .SCE (SCE)
+);

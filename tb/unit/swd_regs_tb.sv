@@ -42,6 +42,7 @@ module swd_regs_tb;
 
   swd_clock_gate u_core_gate (
     .clk        (clk_core_free),
+    .rst_n      (1'b1),
     .enable     (core_gate_enable),
     .test_enable(scan_enable),
     .gated_clk  (clk_core)
@@ -93,6 +94,7 @@ module swd_regs_tb;
   swd_regs dut (
     .clk_reg   (clk_reg),
     .rst_reg_n (rst_reg_n),
+    .scan_en   (1'b0),
     .reg_req   (reg_req),
     .reg_we    (reg_we),
     .reg_addr  (reg_addr),
