@@ -24,10 +24,10 @@ OWN_TYPICAL_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V
 OWN_SIM = $(POPPY) sim --threads 1 --build-threads $(OWN_THREADS) -nospecify --timescale 1ns/1ps
 OWN_OPENROAD = $(OPENROAD) -no_splash -threads $(OWN_THREADS) -exit
 
-.PHONY: own-checks own-layout own-clocks own-scan own-xcheck own-power
+.PHONY: own-checks own-layout own-clocks own-scan own-xcheck own-power own-start
 
 # Every check runs, and the last line counts the failures.
-OWN_STEPS = layout clocks scan xcheck power
+OWN_STEPS = layout clocks scan xcheck power start
 
 own-checks:
 	@failed=0; for step in $(OWN_STEPS); do \
@@ -99,14 +99,14 @@ $(OWN_POWER)/cells.v: $(OWN_TYPICAL_LIB)
 	$(YOSYS) -q -p "read_liberty -ignore_miss_func $(OWN_TYPICAL_LIB); write_verilog -noattr $@" > $(OWN_POWER)/cells.log 2>&1 \
 	    || { tail -5 $(OWN_POWER)/cells.log; exit 1; }
 
-$(OWN_GATES): $(OWN_LAYOUT)/swd.v $(OWN_POWER)/cells.v tb/swd_tb.sv rtl/swd_pkg.sv scripts/activity.py
+$(OWN_GATES): $(OWN_LAYOUT)/swd.v $(OWN_POWER)/cells.v tb/swd_tb.sv tb/reset_watch.sv rtl/swd_pkg.sv scripts/activity.py
 	python3 scripts/activity.py harness --out $(OWN_POWER)
 	$(VERILATOR) --binary --timing -j $(OWN_THREADS) --build-jobs $(OWN_THREADS) -O1 \
 	    -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN --timescale 1ns/1ps \
 	    --x-initial unique --x-assign unique --trace-saif --trace-underscore \
 	    --top-module activity_window -Mdir $(OWN_POWER)/obj -o swd_gates \
 	    rtl/swd_pkg.sv $(OWN_POWER)/cells.v $(OWN_POWER)/clock_gate.v $(OWN_SRAM_MODELS) $(OWN_LAYOUT)/swd.v \
-	    tb/swd_tb.sv $(OWN_POWER)/activity_window.sv > $(OWN_POWER)/build.log 2>&1 \
+	    tb/swd_tb.sv tb/reset_watch.sv $(OWN_POWER)/activity_window.sv > $(OWN_POWER)/build.log 2>&1 \
 	    || { grep -m 10 '%Error' $(OWN_POWER)/build.log; exit 1; }
 
 own-power: $(OWN_GATES)
@@ -120,3 +120,30 @@ own-power: $(OWN_GATES)
 	python3 scripts/idle_power.py --log $(OWN_POWER)/workload.log --saif $(OWN_POWER) \
 	    --def $(OWN_LAYOUT)/swd.def --spef $(OWN_LAYOUT)/swd.spef --sdc constraints/swd_func.sdc \
 	    --scope activity_window/bench/dut --work $(OWN_POWER)
+
+# RANDOM START
+# The bench's start run from random start states, on the RTL and on the layout's netlist, whose
+# flop cells carry a watch that fails any clear released away from the reset value.
+OWN_START = $(OWN)/start
+OWN_START_SEEDS ?= 1 2 3 4 5 6 7 8
+OWN_RTL_BENCH = $(OWN_START)/obj/swd_rtl
+
+$(OWN_RTL_BENCH): $(RTL) tb/swd_tb.sv scripts/activity.py
+	python3 scripts/activity.py harness --out $(OWN_START)
+	$(VERILATOR) --binary --timing -j $(OWN_THREADS) --build-jobs $(OWN_THREADS) -O1 \
+	    -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN --timescale 1ns/1ps \
+	    --x-initial unique --x-assign unique --top-module swd_tb -Mdir $(OWN_START)/obj -o swd_rtl \
+	    $(OWN_START)/clock_gate.v $(OWN_SRAM_MODELS) $(RTL) tb/swd_tb.sv > $(OWN_START)/build.log 2>&1 \
+	    || { grep -m 10 '%Error' $(OWN_START)/build.log; exit 1; }
+
+own-start: $(OWN_RTL_BENCH) $(OWN_GATES)
+	@failed=0; for seed in $(OWN_START_SEEDS); do \
+	    start="+test=start +period_ns=8.68 +verilator+rand+reset+2 +verilator+seed+$$seed"; \
+	    $(OWN_RTL_BENCH) $$start > $(OWN_START)/rtl_$$seed.log 2>&1; \
+	    grep -q '^BENCH PASS' $(OWN_START)/rtl_$$seed.log || { failed=$$((failed + 1)); echo "seed $$seed RTL: fail"; }; \
+	    $(OWN_GATES) $$start > $(OWN_START)/gates_$$seed.log 2>&1; \
+	    { grep -q '^BENCH PASS' $(OWN_START)/gates_$$seed.log && grep -q '^RESET WATCH PASS' $(OWN_START)/gates_$$seed.log; } \
+	        || { failed=$$((failed + 1)); echo "seed $$seed netlist: fail"; grep -m 3 -E '^RESET WATCH|^ERROR' $(OWN_START)/gates_$$seed.log; }; \
+	done; \
+	grep -h '^RESET WATCH' $(OWN_START)/gates_*.log | sort | uniq -c | head -3; \
+	echo "START CHECK: $$failed failed runs over seeds $(OWN_START_SEEDS), RTL and netlist"; test $$failed -eq 0
