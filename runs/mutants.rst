@@ -28,6 +28,12 @@ logic, and runs the eleven bench runs on each. The bars are 26 of 30 and 14 of
      - 16 of 20
      - 96.2%
      - 92.4%
+   * - idle-power RTL (gated register file, per-bank BIST registers), fifteen
+       bench runs, BIST reads with random data and mask
+     - 28 of 30
+     - 17 of 20
+     - 96.3%
+     - 92.6%
 
 Survivors answered with a better test:
 
@@ -42,8 +48,19 @@ Survivors answered with a better test:
   follows a 22-bin push with another band;
 - a lost reset on the BIST request: a core reset during BIST with ``bist_en``
   held high.
+- a BIST write bit stuck on in bank 1: every BIST read now carries random
+  data and a random mask, which the port must ignore, so a write taken by
+  mistake changes the bank and a later read shows it.
 
-Survivors that no port can show, kept as listed weaknesses:
+Survivors that no port can show, kept as listed weaknesses (the first two from
+the idle-power RTL's draw, the rest from earlier draws):
+
+- ``swd_handshake.sv``, the status crossing's comparison with the word last
+  sent stuck true: the crossing then reloads after every transfer, as before
+  the idle-power change, and every read returns the same values (power only;
+  the idle-power check measures its effect);
+- ``swd_sram.sv``, the BIST access term of bank 7's clock enable stuck off:
+  the BIST enable term opens the gate for every BIST cycle;
 
 - ``swd_fit.sv``, a bound on the sum index stuck true: the index never
   exceeds 23, and the update is already guarded by the bin check;

@@ -928,8 +928,13 @@ module swd_tb;
     bist_drive(bank, enable, write, read, address, data, mask);
   endtask
 
-  // Drives an access in the cycle that follows the current edge.
+  // Drives an access in the cycle that follows the current edge. A read carries random data and
+  // mask, which the BIST port must ignore, so that a write taken by mistake changes the bank.
   task automatic bist_drive(input int bank, input bit enable, input bit write, input bit read, input int address, input logic [31:0] data, input logic [31:0] mask);
+    if (!write) begin
+      data = next_random();
+      mask = next_random();
+    end
     bist_bank = 3'(bank);
     bist_men = enable;
     bist_wen = write;
