@@ -2,7 +2,7 @@ Mutants and coverage
 ====================
 
 The sign-off command draws 30 mutants over all modules and 20 more in control
-logic, and runs the eleven bench runs on each. The bars are 26 of 30 and 14 of
+logic, and runs every bench run on each (eleven at first, fifteen now). The bars are 26 of 30 and 14 of
 20 caught, and 90% of lines and branches covered.
 
 .. list-table::
