@@ -1,21 +1,79 @@
 # SRAM CLOCK PINS
 # Each macro's clock pins go back on the net that their bank's gate drives, ahead of the branch
 # of the bank's registers. Registers that still see the macro's clock less than the lead before
-# their own get delay cells in front of their clock pins, one more each round. The cells and
-# the macro's clock net are kept from later repairs.
+# their own get delay cells ahead of their branch, one more each round. The cells and the
+# macro's clock net are kept from later repairs.
 set block [ord::get_db_block]
+set ::block $block
 set lead_target [dict create slow $::env(SWD_SRAM_LEAD_SLOW) fast $::env(SWD_SRAM_LEAD_FAST)]
 set delay_cell sg13g2_dlygate4sd1_1
 
 source [file join [file dirname [info script]] sram_lead.tcl]
 
-proc delay_clock_pins {pins cell name} {
+# Register and macro clock pins below a net, through the cells of the tree.
+proc pins_below {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set outputs [lmap term [$inst getITerms] { if {![$term isOutputSignal] || [$term getNet] eq "NULL"} continue; set term }]
+        if {[[$inst getMaster] isBlock] || [[$inst getMaster] isSequential] || ![llength $outputs]} {
+            lappend pins [string map {\\ ""} [$inst getName]]/[[$iterm getMTerm] getName]
+        } else {
+            foreach term $outputs {
+                lappend pins {*}[pins_below [$term getNet]]
+            }
+        }
+    }
+    return $pins
+}
+
+# The highest net of the tree below which every clock pin is a shared register's, through
+# buffers only, or the pin itself where its leaf net also clocks others.
+proc shared_branch {pin shared} {
+    set inst [dict get $::instances [file dirname $pin]]
+    set net [[$inst findITerm [file tail $pin]] getNet]
+    set branch ""
+    while {![llength [lmap below [pins_below $net] { if {[dict exists $shared $below]} continue; set below }]]} {
+        set branch $net
+        set driver [lmap term [$net getITerms] { if {![$term isOutputSignal]} continue; $term getInst }]
+        if {[llength $driver] != 1 || ![string match sg13g2_buf_* [[[lindex $driver 0] getMaster] getName]]} {
+            break
+        }
+        set net [[[lindex $driver 0] findITerm A] getNet]
+    }
+    return $branch
+}
+
+# The first delay cell of a branch goes ahead of a buffer that drives the branch, and later
+# ones ahead of the first, so that every delay cell drives a single input and the registers see
+# a buffer's edge.
+proc delay_shared_branches {pins shared cell} {
     set groups {}
     foreach pin $pins {
-        dict lappend groups [get_full_name [get_nets -of_objects [get_pins $pin]]] $pin
+        set branch [shared_branch $pin $shared]
+        dict lappend groups [expr {$branch eq "" ? "pin $pin" : "net [$branch getName]"}] $pin
     }
-    dict for {net group} $groups {
-        lappend ::sram_lead_cells [[insert_buffer -buffer_cell $cell -load_pins $group -buffer_name $name -net_name ${name}_net] getName]
+    dict for {key group} $groups {
+        lassign $key kind name
+        if {$kind eq "pin"} {
+            set loads $group
+        } else {
+            set loads [lmap iterm [[$::block findNet $name] getITerms] {
+                if {[$iterm isOutputSignal]} continue
+                format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+            }]
+        }
+        set first [$::block findInst [file dirname [lindex $loads 0]]]
+        if {[llength $loads] != 1 || ![string match sram_lead_buffer* [$first getName]]} {
+            set first [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
+                -buffer_name sram_lead_buffer -net_name sram_lead_buffer_net]
+            lappend ::sram_lead_cells [$first getName]
+        }
+        lappend ::sram_lead_cells [[insert_buffer -buffer_cell $cell -load_pins [list [$first getName]/A] \
+            -buffer_name sram_lead -net_name sram_lead_net] getName]
     }
     dict size $groups
 }
@@ -29,7 +87,9 @@ proc in_bank {names bank} {
     return 0
 }
 
-# A buffer beside the pins drives both of them, since the gate alone gives them too slow an edge.
+# A buffer beside the pins drives both of them. A stronger one beside the bank's gate drives the
+# wire to it, since the single-strength gate would give that wire too slow an edge and the macro
+# too late a clock.
 set_propagated_clock [all_clocks]
 set dbu [$block getDbUnitsPerMicron]
 set ::sram_lead_cells {}
@@ -46,16 +106,35 @@ dict for {macro gate} $::sram_clock_gates {
     set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [list $macro/A_CLK $macro/A_BIST_CLK] \
         -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name sram_clock -net_name sram_clock_net]
     lappend sram_buffers [$buffer getName]
+    lassign [[$block findInst $gate] getLocation] x y
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [list [$buffer getName]/A] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name sram_clock -net_name sram_clock_net]
+    lappend sram_buffers [$buffer getName]
     lappend macros $macro
 }
 estimate_parasitics -placement
 lassign [short_leads $macros $lead_target] short worst
+
+# Registers outside the banks that drive or take a macro pin (the BIST port's broadcast
+# registers) must lag every macro that they reach. Timing names carry no escapes.
+set ::instances {}
+foreach inst [$block getInsts] {
+    dict set ::instances [string map {\\ ""} [$inst getName]] $inst
+}
+set shared {}
+foreach macro $macros {
+    foreach pin [sram_registers $macro] {
+        if {![string match g_bank* [get_full_name $pin]]} {
+            dict set shared [string map {\\ ""} [get_full_name $pin]] 1
+        }
+    }
+}
 set report [open $::env(REPORTS_DIR)/4_sram_clock.rpt w]
 puts $report [format "before: %d clock pins short, worst lead slow %.3f ns, fast %.3f ns" \
     [dict size $short] [dict get $worst slow] [dict get $worst fast]]
 
-# A bank's own registers take one cell between the gate and their branch. The shared BIST
-# registers take cells on their leaf nets.
+# A bank's own registers take one cell between the gate and their branch, and the shared
+# registers one at the top of their own branch.
 for {set round 1} {$round <= 8 && [dict size $short]} {incr round} {
     set cells 0
     dict for {macro gate} $::sram_clock_gates {
@@ -72,9 +151,9 @@ for {set round 1} {$round <= 8 && [dict size $short]} {incr round} {
             -buffer_name sram_lead -net_name sram_lead_net] getName]
         incr cells
     }
-    set shared [dict values [dict filter $short script {name pin} { expr {![string match g_bank* $name]} }]]
-    if {[llength $shared]} {
-        incr cells [delay_clock_pins $shared $delay_cell sram_lead]
+    set lagging [lmap name [dict keys $short] { set name [string map {\\ ""} $name]; if {![dict exists $shared $name]} continue; set name }]
+    if {[llength $lagging]} {
+        incr cells [delay_shared_branches $lagging $shared $delay_cell]
     }
     estimate_parasitics -placement
     lassign [short_leads $macros $lead_target] short worst

@@ -49,10 +49,12 @@ export PLACE_DENSITY = 0.50
 export POST_DETAIL_PLACE_TCL = $(SWD_FLOW)/placed.tcl
 
 # CLOCK TREE
-# Leaves drive at most eight sinks, the Liberty fanout limit. The constraints are read again after
-# the tree (SWD_SDC), since the flow drops its own SDC path by then.
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 160
+# Leaves drive at most eight sinks, the Liberty fanout limit. CTS_ARGS replaces the flow's own
+# arguments, so it repeats that limit, and no buffer distance is given: it strung the trunk into
+# chains of small buffers. The tree is built of buffers alone, since with inverters allowed the
+# builder doubled the gated branches with chains of inverter pairs. The constraints are read
+# again after the tree (SWD_SDC), since the flow drops its own SDC path by then.
+export CTS_ARGS = -sink_clustering_size 8 -buf_list "sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16"
 export PRE_CTS_TCL = $(SWD_FLOW)/clock_gates.tcl
 export POST_CTS_TCL = $(SWD_FLOW)/clock_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
