@@ -19,7 +19,7 @@ UNITS ?= swd_loader swd_network swd_fft swd_peak swd_fit swd_regs swd_ctrl swd_b
 PLACE_SCRIPTS = $(addprefix flow/,outline.tcl tracks.tcl scan.tcl floorplan.tcl pdn.tcl keepouts.tcl scan_chains.tcl pins.tcl placed.tcl fastroute.tcl)
 LAYOUT_SCRIPTS = $(addprefix flow/,clock_gates.tcl clock_tree.tcl sram_lead.tcl global_route.tcl fill.tcl eco.tcl sram_clock.tcl)
 
-.PHONY: all test ci synth place layout signoff equivalence early check-floorplan picture FORCE
+.PHONY: all test ci synth place layout signoff equivalence early check-floorplan picture power-parts FORCE
 all: place
 
 include tools/tools.mk
@@ -128,4 +128,20 @@ test-function:
 test-ci: ci
 
 include tools/own_checks.mk
+
+# POWER BY PART
+# A report after own-power: the power of each unit and of each clock's tree and gates, from the
+# same layout and the same activity windows.
+power-parts:
+	@test -f $(OWN_POWER)/busy_window.saif -a -f $(OWN_POWER)/idle_window.saif || { echo "POWER PARTS FAIL: run make own-power first"; exit 1; }
+	for window in busy idle; do \
+	    POWER_DEF=$(OWN_LAYOUT)/swd.def POWER_SPEF=$(OWN_LAYOUT)/swd.spef POWER_SDC=constraints/swd_func.sdc \
+	    POWER_SAIF=$(OWN_POWER)/$$window\_window.saif POWER_SCOPE=activity_window/bench/dut POWER_NAMES=$(OWN_LAYOUT)/names.txt \
+	        openroad -no_splash -threads 2 -exit scripts/power_parts.tcl > $(OWN_POWER)/parts_$$window.log 2>&1 \
+	        || { tail -3 $(OWN_POWER)/parts_$$window.log; exit 1; }; \
+	    grep '^PART' $(OWN_POWER)/parts_$$window.log | sed -e 's/^PART //' -e 's/ mW$$//' -e 's/  *\([0-9.]*\)$$/\t\1/' | sort > $(OWN_POWER)/parts_$$window.tsv; \
+	done
+	printf 'part\tfull load mW\tidle mW\n' > $(OWN)/power_parts.tsv
+	join -t "$$(printf '\t')" $(OWN_POWER)/parts_busy.tsv $(OWN_POWER)/parts_idle.tsv >> $(OWN)/power_parts.tsv
+	column -t -s "$$(printf '\t')" $(OWN)/power_parts.tsv
 include tools/views.mk
