@@ -147,3 +147,14 @@ own-start: $(OWN_RTL_BENCH) $(OWN_GATES)
 	done; \
 	grep -h '^RESET WATCH' $(OWN_START)/gates_*.log | sort | uniq -c | head -3; \
 	echo "START CHECK: $$failed failed runs over seeds $(OWN_START_SEEDS), RTL and netlist"; test $$failed -eq 0
+
+# CLOCK BRANCHES
+# A report for the closure record rather than a check, so it is not one of OWN_STEPS.
+.PHONY: clock-branches
+clock-branches: $(OWN_LAYOUT)/swd.spef
+	rm -f $(OWN)/clock_branches.txt
+	BRANCH_DEF=$(OWN_LAYOUT)/swd.def BRANCH_SPEF=$(OWN_LAYOUT)/swd.spef BRANCH_NAMES=$(OWN_LAYOUT)/names.txt \
+	BRANCH_SDC=constraints/swd_func.sdc $(OWN_OPENROAD) scripts/clock_branches.tcl > $(OWN)/clock_branches.log 2>&1; status=$$?; \
+	    grep -E '^(FAIL|CLOCK BRANCHES)' $(OWN)/clock_branches.log || tail -5 $(OWN)/clock_branches.log; test $$status -eq 0
+	sed -n '/^branch /,$$p' $(OWN)/clock_branches.log > $(OWN)/clock_branches.txt
+	cat $(OWN)/clock_branches.txt
