@@ -184,3 +184,117 @@ therefore not merged, and the row in ``signoff/pending`` stands. The next
 attempt should gate the ``clk_reg`` flops through synthesis (time
 ``test_mode`` as a static input), buffer the SRAM lead delay cells, and prove
 that every gated flop sees the reset from a random start.
+
+Third attempt
+-------------
+
+This attempt took every justified fix together, each at its cause:
+
+- The register port's fields, the configuration registers, both crossings'
+  transfer, shadow and destination words and the ``u_ctrl`` counts sit behind
+  gates written in the RTL. Timing ``test_mode`` at ``clk_reg`` in synthesis,
+  the fix named above, was tried first and took the inferred ``clk_core``
+  gates from 958 to 16, so the gates on ``clk_reg`` are explicit (DR-19).
+- The status crossing sends a word only when it differs from the word last
+  sent, or after a reset of either side.
+- Each bank registers its own BIST access and ``A_BIST_EN`` on its own gated
+  clock, so no register drives more than one macro and the lead needs no
+  delay chain outside the banks (DR-21).
+- Every ``swd_clock_gate`` is open while its domain is in reset.
+- The ``clk_core`` tree is a designed structure (``clock_tree.rst``).
+
+The random-start failure had one cause: in a two-state simulation with a
+random start the reset synchronizer's output can start low, so the clears
+never see an edge, and a flop behind a gate that stays closed through reset
+keeps its start state. On the second attempt's netlist 187 flops were released
+holding a random value (``u_fit`` 105, ``u_ctrl`` 37, ``u_results`` 20,
+``u_loader`` 14, ``u_peak`` 10, ``u_bist`` 1), and the wrong tile header came
+from ``u_loader.tile_number``. Run E's netlist fails the same way on 5 of 8
+seeds; its own-power run passed only on its one seed. In silicon the clears
+act on their level. The gates written in the RTL now open during reset, and
+the testbench brings an edge to every clear before the first clock through
+the ``test_mode`` bypass, since the gates that synthesis infers have no reset
+term (DR-20). ``make own-start`` runs the start case over eight seeds on the
+RTL and on the layout's netlist with a watch in every flop cell, and
+``make own-xcheck`` checks that no gate enable is unknown after reset.
+
+On the routed layout of the idle-power RTL and the designed tree (the layout
+that the clean-checkout sign-off rebuilt, DEF hash 4afc197b):
+
+.. code-block:: text
+
+   IDLE POWER PASS: standard cells 1.833 mW idle over 21.510 mW at full load = 8.5% (limit 15%), activity on 100.0% of pins (95% needed)
+
+``make power-parts`` on the same layout and windows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - idle (mW)
+     - full load (mW)
+   * - ``clk_core`` tree buffers
+     - 1.040
+     - 5.628
+   * - ``clk_core`` clock gates
+     - 0.218
+     - 2.000
+   * - ``u_regs``
+     - 0.165
+     - 0.165
+   * - ``u_ctrl``
+     - 0.110
+     - 0.206
+   * - ``u_loader``
+     - 0.080
+     - 0.127
+   * - ``clk_reg`` tree buffers and gates
+     - 0.077
+     - 0.078
+   * - ``u_bist``
+     - 0.070
+     - 0.099
+   * - ``u_results``
+     - 0.035
+     - 0.034
+   * - all other units (engine, network, peak, fit, banks, resets, top)
+     - 0.038
+     - 13.173
+
+The idle power is now mostly the free part of the ``clk_core`` tree, which
+must run to clock the synchronizers, the handshakes, the sequencer and the
+port registers, and the coarse and fine gates' own clock pins. ``u_regs``
+fell from 1.50 to 0.17 mW and ``u_ctrl`` from 0.65 to 0.11 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - design
+     - idle (mW)
+     - full load (mW)
+     - ratio
+   * - first result
+     - run E
+     - 4.893
+     - 24.620
+     - 19.9%
+   * - designed tree alone
+     - run E's netlist
+     - 4.376
+     - 23.693
+     - 18.5%
+   * - gated RTL, earlier tree
+     - idle-power RTL
+     - 2.785
+     - 22.683
+     - 12.3%
+   * - gated RTL and designed tree
+     - idle-power RTL
+     - 1.833
+     - 21.510
+     - 8.5%
+
+Neither window changed: the bench's workload gives both, and full load fell
+too, because the gated register file and the shorter tree save power in
+every cycle.

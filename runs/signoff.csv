@@ -7,17 +7,17 @@ swd,bench_idle_end_ns,720313
 swd,bench_idle_start_ns,700313
 swd,bench_lanes,2
 swd,bench_tile_cycles,7240
-swd,cell_area_um2,723617
+swd,cell_area_um2,736224
 swd,core_area_um2,2.73556e+06
 swd,die_area_um2,2.81117e+06
-swd,excepted_endpoints,4486
+swd,excepted_endpoints,4578
 swd,exceptions,16
-swd,hold_slack_ns,0.059131
+swd,hold_slack_ns,0.084308
 swd,max_delays_ns,48.68
 swd,period_ns,8.68
-swd,power_mw,23.3269
-swd,setup_slack_ns,0.778411
-swd,synth_cells,30147
+swd,power_mw,20.224
+swd,setup_slack_ns,1.36493
+swd,synth_cells,30319
 swd,tile_cycles_at_four_lanes,4168
-swd,timed_endpoints,31176
-swd,wire_length_um,2.95284e+06
+swd,timed_endpoints,33462
+swd,wire_length_um,3.077e+06
