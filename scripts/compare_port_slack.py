@@ -23,12 +23,15 @@ def read_table(path):
 
 
 def read_signoff(path):
-    """{(side, endpoint): (startpoint, slack)} of every endpoint in sign-off's timing table."""
+    """{(side, endpoint): [(startpoint, slack), ...]} of every endpoint in sign-off's timing table.
+
+    An endpoint can have one row for each group of paths, such as a path under a reset bound
+    beside a plain clock path, so every row is kept."""
     ends = {}
     for line in open(path):
         words = line.rstrip("\n").split("\t")
         if words[0] == "slack":
-            ends[(words[1], words[5])] = (words[6], float(words[4]))
+            ends.setdefault((words[1], words[5]), []).append((words[6], float(words[4])))
     if not ends:
         raise ValueError(f"{path} holds no slack rows")
     return ends
@@ -61,16 +64,20 @@ def main():
             # Sign-off lists each endpoint's worst path: at output ports that is the port's own
             # slack, at inputs it is every endpoint whose worst path starts at the port.
             problems, worst, compared = [], 0.0, 0
-            wanted = {key for key, (start, _) in signoff.items() if is_port(key[1]) or is_port(start)}
+            wanted = {key for key, rows in signoff.items() if is_port(key[1]) or any(is_port(start) for start, _ in rows)}
             for key in sorted(wanted | set(check_ends)):
                 if key not in check_ends or key not in signoff:
                     problems.append(f"{key[0]} {key[1]}: {'not timed here' if key not in check_ends else 'not in sign-off'}")
                     continue
-                difference = check_ends[key][1] - signoff[key][1]
+                # The row of the same startpoint, or else the endpoint's worst.
+                rows = signoff[key]
+                same = [slack for start, slack in rows if start == check_ends[key][0]]
+                theirs = same[0] if same else min(slack for _, slack in rows)
+                difference = check_ends[key][1] - theirs
                 compared += 1
                 worst = max(worst, abs(difference))
                 if abs(difference) > args.tolerance:
-                    problems.append(f"{key[0]} {key[1]} from {check_ends[key][0]}: {check_ends[key][1]:.4f} against {signoff[key][1]:.4f}")
+                    problems.append(f"{key[0]} {key[1]} from {check_ends[key][0]}: {check_ends[key][1]:.4f} against {theirs:.4f}")
             verdict = "FAIL" if problems else "PASS"
             print(f"{verdict} {label} against sign-off: {compared} port paths, largest difference {worst * 1000:.1f} ps")
             for problem in problems[:10]:
