@@ -504,10 +504,14 @@ Modes and test
 Every flop is a scan flop. There are eight chains, seven on ``clk_core`` and one
 on ``clk_reg``, none mixing clocks and none ending on a synchronizer's first
 stage. Every clock gate is ``sg13g2_slgcp_1`` with its test enable on
-``scan_en``. Coarse gates near the root stop the clocks of the FFT engine and
-network, the peak search, the fit and each set of banks while they are idle,
-because between pushes the clock tree carries most of the power. Synthesis
-infers fine gates below them, with the same cell, on ``clk_core``.
+``scan_en``. Coarse gates stop the clocks of the FFT engine and network, the
+peak search, the fit and each bank while they are idle, because between pushes
+the clock tree carries most of the power. Synthesis infers fine gates below
+them, with the same cell, on ``clk_core``. The tree is planned: a strong root
+buffer under the ``clk_core`` pin drives only a short trunk, one buffer
+halfway to each coarse gate, one at the centroid of the bank gates and one
+tap for the free registers, and each coarse gate stands at the centroid of
+the registers that it clocks.
 
 Synthesis infers no gate on ``clk_reg``. ``test_mode`` reaches every clear
 through the reset bypass, and a clear that a crossing's exception covers gets
