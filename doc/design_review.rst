@@ -229,3 +229,92 @@ was written.
      - ``test=bist`` (accesses in the first cycle after entry and at exit to
        banks 0 and 7, the switch assertion in ``swd_sram``),
        ``make check-floorplan``, ``make own-clocks`` after the clock tree
+
+Release 1.1 change
+------------------
+
+The spare cells, the metal revision field, the BIST stage for each set of
+banks and the new chain ends were reviewed in the same way before the RTL and
+the flow were changed. The proposal then gave each set's stage a clock gate of
+its own under the free tap of ``clk_core``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-22
+     - A spare flop with its clock pin tied low is an unclocked register, so
+       the flow's placement check (``check_setup -no_clock``), which stops on
+       any unclocked pin, stops the flow on all 55 of them; the floorplan
+       and scan checks would also count the spare flops as scan flops off the
+       chains.
+     - blocking
+     - the placement check takes out exactly the clock pins of spare flops
+       and stops on any other; the floorplan, layout and scan checks count
+       the spares apart, with their ties, and fail if one is missing, untied,
+       driving a load or on a chain.
+     - ``make place`` (55 pins taken out), ``make check-floorplan``,
+       ``make own-layout``, ``make own-scan``, each seen to fail on an
+       edited layout (``runs/spares_revision.rst``)
+   * - DR-23
+     - A stage on its own gate under the free tap is balanced with the other
+       free registers, so it leads its four macros by 0.20 to 0.67 ns at the
+       slow corner and 0.06 to 0.28 ns at the fast one. The flow then adds a
+       buffer and up to four delay cells above each stage, outside the banks,
+       and the port registers' nets to the stages need hold repair.
+     - serious
+     - each set's stage stands in the wrapper of the set's second bank on
+       that bank's gated clock, which is open for the whole of BIST; the
+       macros lead it as they lead the bank's own registers.
+     - ``4_sram_clock.rpt`` (delay cells only inside the banks),
+       ``make own-clocks`` (lead of every register at each macro),
+       ``test=bist``
+   * - DR-24
+     - The worst port register of release 1.0
+       (``g_bank[5].u_bank/pin_data[7]``) starts a chain, so it is a
+       ``scan_in`` port register, and a rule for chain ends alone leaves it.
+       Only 83 flops are clocked straight from ``clk_core``, and some chains
+       hold none of them.
+     - serious
+     - both ends of every chain take a flop outside the banks and stages
+       that is not a synchronizer's first stage, the nearest one in the
+       chain's order.
+     - sign-off port skew (``runs/bist_stages.rst``), the chain trace of
+       ``make own-scan``
+   * - DR-25
+     - The flow's only hook before dead-logic removal and tie repair is the
+       one that sets the outline, so a second hook there would drop the
+       frozen outline; without ``dont_touch`` the unused tie cell of a pair
+       is removed and the used one is replaced by a tie at its load.
+     - minor
+     - the outline script sources the revision script, which keeps the eight
+       cells and their nets.
+     - the floorplan log (outline and eight revision cells), the layout
+       check's revision items on the final layout
+   * - DR-26
+     - The bench compares ``ID`` with the package's own constant, so a
+       revision left at 0 would pass, and the four-state bench holds the old
+       value.
+     - minor
+     - both benches expect 0x5357_0101 from the interface.
+     - ``test=registers``, ``test=reset_reg``, ``make own-xcheck``
+   * - DR-27
+     - Spare cells and the unused tie cell of each pair serve no function
+       until an ECO uses them, and would be counted with the logic.
+     - minor
+     - their purpose, budget and counts are stated in the specification, and
+       the checks and records count them apart from the logic.
+     - ``make own-layout`` (spare counts), the README's cell figures
+   * - DR-28
+     - The change moves facts that integration relies on: the BIST pins and
+       the clock, reset and scan pins move along the north edge, the chains
+       shorten, and the specification's BIST text and DR-21 no longer hold.
+     - minor
+     - the specification, the interface and the integration notes give the
+       new pins, chains and stages.
+     - ``scripts/pin_table.py`` on the release layout, ``make own-scan``

@@ -346,8 +346,8 @@ is answered two cycles later than usual.
    * - 0x00
      - ``ID``
      - R
-     - 31:0 constant 0x5357_0001
-     - 0x5357_0001
+     - 31:12 constant 0x53570, 11:8 metal revision, 7:0 constant 0x01
+     - 0x5357_0101 (revision 0x1)
    * - 0x01
      - ``BAND``
      - RW
@@ -401,6 +401,8 @@ is answered two cycles later than usual.
      - 31:0 fit records since core reset, modulo 2^32
      - 0
 
+The metal revision in ``ID[11:8]`` is 0x1 in release 1.1 and changes only
+with a metal-only revision of the layout (release 1.0 read 0x5357_0001).
 Other addresses read 0 and ignore writes; writes to read-only registers are
 ignored. A write to ``BAND`` is rejected unless 1 <= ``band_lo`` <= ``band_hi``
 <= 31 and ``band_hi - band_lo`` <= 23. A write to ``WAVENUMBER`` is rejected
@@ -439,7 +441,10 @@ the banks return to the core four cycles later. An access offered in the cycle
 in which ``bist_en`` is lowered is still taken, because ``bist_active`` is high
 until that edge; one in the next cycle is ignored. A running fit is never
 disturbed by BIST. Spectrum contents after BIST are undefined, and the core
-treats the sets as empty.
+treats the sets as empty. BIST neither clears nor loads the banks: at entry
+they hold what the core last wrote, and words written through the BIST port
+stay until a tile or a later BIST write replaces them, across an exit and a
+new entry too.
 
 Outcomes where requests meet
 ----------------------------

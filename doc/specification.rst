@@ -501,9 +501,14 @@ Modes and test
      - 1
      - both at 40 ns (25 MHz)
 
-Every flop is a scan flop. There are eight chains, seven on ``clk_core`` and one
-on ``clk_reg``, none mixing clocks and none ending on a synchronizer's first
-stage. Every clock gate is ``sg13g2_slgcp_1`` with its test enable on
+Every flop is a scan flop, but for the spare flops (see the floorplan), whose
+clock is tied low until an ECO uses them and which are on no chain. There are
+eight chains, seven on ``clk_core`` and one on ``clk_reg``, none mixing clocks
+and none ending on a synchronizer's first stage. The first and last flop of a
+chain are port registers (``scan_in`` and ``scan_out``), so neither is a
+register that drives or takes an SRAM pin, whose clock lags the tree by the
+SRAM clock lead; in release 1.0 such chain ends set the worst port-register
+skew. Every clock gate is ``sg13g2_slgcp_1`` with its test enable on
 ``scan_en``. Coarse gates stop the clocks of the FFT engine and network, the
 peak search, the fit and each bank while they are idle, because between pushes
 the clock tree carries most of the power. Synthesis infers fine gates below
@@ -511,7 +516,9 @@ them, with the same cell, on ``clk_core``. The tree is planned: a strong root
 buffer under the ``clk_core`` pin drives only a short trunk, one buffer
 halfway to each coarse gate, one at the centroid of the bank gates and one
 tap for the free registers, and each coarse gate stands at the centroid of
-the registers that it clocks.
+the registers that it clocks. A buffer under the ``clk_reg`` pin drives that
+clock's tree in the same way, so that the pin sees one short wire and one
+input, which the timing models can hold exactly.
 
 Synthesis infers no gate on ``clk_reg``. ``test_mode`` reaches every clear
 through the reset bypass, and a clear that a crossing's exception covers gets
@@ -582,10 +589,14 @@ which bank's ``A_BIST_MEN`` is asserted and which bank returns on
 tied to 1.
 
 The BIST port registers stand beside the north pins on the balanced tree, like
-every port register. Each bank registers the access that its ``bist_select``
-marks (write and read enables, address, data and mask, 75 flops) on its own
-gated clock, so that every register that drives a macro is led by that macro's
-clock alone and none needs a delay chain. The edges are:
+every port register. Each set of banks has one BIST stage (write and read
+enables, address, data and mask, 75 flops) that registers an access to any
+bank of the set and drives the BIST pins of all four macros. The stage stands
+in the wrapper of the set's second bank (banks 1 and 5) on that bank's gated
+clock, which ``bist_enable`` holds open for the whole of BIST, so the macros'
+clock leads the stage as it leads the bank's own registers and no register
+outside the banks needs a delay cell. Each bank still registers its own
+``A_BIST_MEN`` from ``bist_select`` and its own ``A_BIST_EN``. The edges are:
 
 .. list-table::
    :header-rows: 1
@@ -595,7 +606,7 @@ clock alone and none needs a delay chain. The edges are:
    * - n
      - port registers sample the access (``bist_active`` high, ``bist_men``)
    * - n+1
-     - the bank's BIST pin registers and ``A_BIST_MEN``
+     - the set's BIST stage and the bank's ``A_BIST_MEN``
    * - n+2
      - the macro reads or writes
    * - n+3
@@ -603,9 +614,11 @@ clock alone and none needs a delay chain. The edges are:
    * - n+4
      - ``bist_dout``
 
-The BIST pin registers take 600 flops in the eight banks. With them the
-design has 6,435 flops and 30,327 cells at synthesis, 1,201,379 um2 with the
-macros, and the placed utilization is 0.487.
+In release 1.0 every bank registered its own access (600 flops), so the 75 wires
+from the port registers fanned out to eight places in the channel and crowded
+the two gaps nearest the BIST pins. The two stages take 150 flops and leave
+the port registers' wires two loads each. The design has 5,985 flops and
+29,761 cells at synthesis, 1,176,127 um2 with the macros.
 
 Floorplan
 ---------
@@ -634,11 +647,19 @@ a reason from a report, a review or a failing test.
 - The north region above set A takes a quarter of the area beside the macros
   (269.8 um) for the register file, the crossings, the BIST and scan
   registers and the fit unit. The channel takes the rest (738.5 um).
-- Macros have a 10 um halo with no rows, and the gaps between macros are kept
-  free of cells by placement blockages, so that the north region's wires and
-  the grid pass through them.
+- Macros have a 10 um halo with no rows, and the gaps between macros and at
+  the row ends have no rows either, so that the north region's wires and the
+  grid pass through them. Rails there would need straps of their own, whose
+  via stacks took a third of a gap's vertical tracks in release 1.0.
 - Pins: tracker on the west edge, results on the east edge, register port,
-  BIST, scan, clocks and resets on the north edge.
+  BIST, scan, clocks and resets on the north edge. The register port takes the
+  west fifth of the north edge, and the clocks, resets and scan pins stand
+  between 40% and 47% of its width. The BIST pins stand right above two gaps
+  of set A, so that each BIST wire goes straight down one gap to the stages
+  and the read registers in the channel: the enables, bank, address and
+  ``bist_dout`` above the gap between banks 0 and 1, and ``bist_din`` and
+  ``bist_bm`` above the gap between banks 1 and 2. The gap between banks 2
+  and 3 carries the fit unit's wires.
 
 The grid has Metal1 rails and TopMetal1 vertical straps at a 151.2 um pitch,
 which carry the block's ``VDD`` and ``VSS`` pins. Metal5 is used only over the
@@ -657,3 +678,89 @@ The macros' clock leads their registers by at least 0.6 ns at the slow corner
 and 0.3 ns at the fast one, because SRAM input hold is 0.67 to 0.78 ns at the
 slow corner at this layout's slews (the plan estimated 0.85 to 0.92 ns)
 against about 0.3 ns of clock-to-output from a register beside the pin.
+
+Spare cells
+~~~~~~~~~~~
+
+The block carries spare cells so that a late fix can be made in metal alone.
+We size them for a fix of up to 30 gates and 4 flops at any place in the
+standard-cell area. A cluster holds the kinds that such a fix needs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - count
+     - inputs
+   * - ``sg13g2_nand2_1``
+     - 2
+     - 4
+   * - ``sg13g2_nor2_1``
+     - 2
+     - 4
+   * - ``sg13g2_inv_2``
+     - 2
+     - 2
+   * - ``sg13g2_buf_4``
+     - 1
+     - 1
+   * - ``sg13g2_mux2_1``
+     - 1
+     - 3
+   * - ``sg13g2_xor2_1``
+     - 1
+     - 2
+   * - ``sg13g2_a21oi_1``
+     - 1
+     - 3
+   * - ``sg13g2_sdfrbpq_1``, the design's scan flop with its clear
+     - 1
+     - 5
+
+The four nearest clusters of any place then hold 40 gates and 4 flops. The
+clusters stand on a grid of about 180 um over the bands of rows outside the
+macro rows: 11 columns 178.8 um apart over the core width, four rows 180.6 um
+apart in the channel (722.3 um between the halos of the two macro rows) and
+one row in the north region (259.8 um). That gives 55 clusters, 605 spare
+cells (2.0% of the 29,761 cells at synthesis) and 220 tie cells. On the placed
+layout the nearest cluster is at most 155 um from any logic cell, which the
+layout check holds to 160 um on the final layout. The four nearest lie within
+about 430 um everywhere, the farthest in the north region's corners, where the
+band has room for one row only. No cluster stands in a gap, a halo or a row
+end, since these have no rows.
+
+- Every input is tied through a tie cell of its own cluster: the 19 gate inputs
+  and the flop's ``D``, ``SCD``, ``SCE`` and ``CLK`` on three
+  ``sg13g2_tielo`` (8, 8 and 7 loads, the Liberty fanout limit of 8), the
+  flop's ``RESET_B`` on one ``sg13g2_tiehi``, so the clear is inactive. Every
+  output is open.
+- The clock pin is tied low rather than joined to a clock: a spare flop then
+  costs no clock power, adds no sink to the tree and changes none of its
+  balance. A fix that uses the flop moves ``CLK`` from the tie net to the
+  nearest leaf net of its clock. The flow's placement check lists these 55
+  pins as the only unclocked register pins and stops on any other.
+- Spare flops are on no scan chain, since their clock is tied. A fix that uses
+  one leaves it unscanned or splices it into the nearest chain.
+- The clusters are placed after global placement, before repair, legalization
+  and the clock tree, on legal sites in two abutting rows (the ties and the
+  flop below, the gates above), FIRM and under ``set_dont_touch`` with their
+  tie nets, so that repair, resizing, buffer removal and the tree work around
+  them. Names follow ``spare_<row>_<column>_<kind>_<index>``,
+  ``spare_<row>_<column>_flop`` and ``spare_<row>_<column>_tie_<index>``.
+- The floorplan check in CI and the own layout check count the spares by kind
+  and their ties, and the scan check counts the spare flops apart from the
+  chains.
+
+Metal revision
+~~~~~~~~~~~~~~
+
+``ID[11:8]`` is a revision field that a change of Metal1, Metal2 and Via1
+alone can set. Each bit comes from its own ``swd_revision_bit``: a
+``sg13g2_tiehi`` and a ``sg13g2_tielo`` on adjacent sites of one row beside
+the read logic that takes the bit, with the bit's net on one of them. Both
+cells are kept by synthesis and by every layout step (``dont_touch`` from the
+start of the floorplan), and the read logic takes the tie cell's net as an
+input, so the value is not folded into the logic. A revision change cuts the
+bit's net from the output pin of one cell and joins it to the output pin of
+its neighbour: the only shapes that change are the net's Metal1 and Metal2
+wires and its Via1 over the pair. In this release the field reads 0x1.
