@@ -6,6 +6,7 @@
     "rtl/swd_reset_sync.sv",
     "rtl/swd_clock_gate.sv",
     "rtl/swd_handshake.sv",
+    "rtl/swd_revision_bit.sv",
     "rtl/swd_regs.sv",
     "rtl/swd_twiddle_rom.sv",
     "rtl/swd_complex_multiplier.sv",

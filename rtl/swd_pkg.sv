@@ -29,7 +29,8 @@ package swd_pkg;
   localparam logic [7:0] ADDR_TILES = 8'h0a;
   localparam logic [7:0] ADDR_FRAME_ERRORS = 8'h0b;
   localparam logic [7:0] ADDR_PUSHES = 8'h0c;
-  localparam logic [31:0] ID_VALUE = 32'h5357_0001;
+  localparam logic [31:0] ID_VALUE = 32'h5357_0001;  // ID with the revision field at 0
+  localparam logic [3:0] REVISION = 4'h1;              // ID[11:8], set in metal
 
   // RECORD TYPES
   localparam logic [1:0] RECORD_TILE = 2'd0;

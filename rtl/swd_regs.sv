@@ -234,10 +234,23 @@ module swd_regs
   assign snapshot = status_snapshot[STATUS_WIDTH-2:0];
   assign snapshot_configured = status_snapshot[STATUS_WIDTH-1];
 
+  // REVISION
+  // Each bit of the revision field comes from its own pair of tie cells beside the read logic,
+  // so that a metal change can set it.
+  logic [3:0] revision;
+
+  for (genvar bit_index = 0; bit_index < 4; bit_index++) begin : g_revision
+    (* dont_touch = "true" *) swd_revision_bit #(
+      .VALUE(REVISION[bit_index])
+    ) u_revision_bit (
+      .value(revision[bit_index])
+    );
+  end
+
   // READ
   always_comb begin
     case (address_q)
-      ADDR_ID:           read_data = ID_VALUE;
+      ADDR_ID:           read_data = {ID_VALUE[31:12], revision, ID_VALUE[7:0]};
       ADDR_BAND:         read_data = {19'd0, registers.band_hi, 3'd0, registers.band_lo};
       ADDR_WAVENUMBER:   read_data = {15'd0, registers.direction, 4'd0, registers.wn_hi, 4'd0, registers.wn_lo};
       ADDR_VSCALE:       read_data = {16'd0, registers.vscale};

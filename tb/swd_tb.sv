@@ -8,6 +8,9 @@ module swd_tb;
   localparam int MAX_WORDS = 8192;
   localparam int MAX_ERRORS = 10;
 
+  // ID with the metal revision 1 in bits 11:8
+  localparam logic [31:0] ID_EXPECTED = 32'h5357_0101;
+
   // MONITOR STATES
   localparam int AT_HEADER = 0;
   localparam int IN_TILE = 1;
@@ -549,7 +552,7 @@ module swd_tb;
 
   function automatic logic [31:0] register_reset_value(input logic [7:0] address);
     case (address)
-      ADDR_ID: return ID_VALUE;
+      ADDR_ID: return ID_EXPECTED;
       ADDR_BAND: return 32'h0000_1801;
       ADDR_WAVENUMBER: return 32'h0000_0f01;
       ADDR_VSCALE: return 32'h0000_1000;
@@ -892,7 +895,7 @@ module swd_tb;
     end while (reg_ack !== 1'b1);
     if (reg_latency != 0 && edges != reg_latency + 2)
       fail($sformatf("first acknowledge after the register reset came %0d edges after release, expected %0d", edges, reg_latency + 2));
-    if (reg_rdata !== ID_VALUE) fail($sformatf("ID reads %h after the register reset", reg_rdata));
+    if (reg_rdata !== ID_EXPECTED) fail($sformatf("ID reads %h after the register reset", reg_rdata));
     reg_req = 1'b0;
     do reg_edge(); while (reg_ack !== 1'b0);
     reg_lock = 1'b0;
@@ -900,8 +903,12 @@ module swd_tb;
 
   // BIST PORT
   logic [31:0] bist_memory [0:7][0:511];
+  bit bist_known [0:7][0:511];       // written in full through BIST since the core last had the banks
   longint bist_due_cycle [$];
   logic [31:0] bist_due_data [$];
+  bit bist_due_capture [$];          // the model takes the word from bist_dout
+  int bist_due_bank [$];
+  int bist_due_address [$];
   bit bist_checking = 1'b0;
   bit bist_have_last = 1'b0;
   logic [31:0] bist_last = '0;
@@ -911,17 +918,31 @@ module swd_tb;
   always @(posedge clk_core) begin
     if (bist_checking) begin
       if (bist_due_cycle.size() > 0 && bist_due_cycle[0] == longint'(cycle)) begin
-        if (bist_dout !== bist_due_data[0]) fail($sformatf("bist_dout %h, expected %h", bist_dout, bist_due_data[0]));
-        bist_last = bist_due_data[0];
+        if (!bist_due_capture[0]) begin
+          if (bist_dout !== bist_due_data[0]) fail($sformatf("bist_dout %h, expected %h", bist_dout, bist_due_data[0]));
+          bist_reads_checked++;
+        end else begin
+          if ($isunknown(bist_dout)) fail($sformatf("bist_dout %h unknown", bist_dout));
+          bist_memory[bist_due_bank[0]][bist_due_address[0]] = bist_dout;
+          bist_known[bist_due_bank[0]][bist_due_address[0]] = 1'b1;
+        end
+        bist_last = bist_dout;
         bist_have_last = 1'b1;
-        bist_reads_checked++;
         void'(bist_due_cycle.pop_front());
         void'(bist_due_data.pop_front());
+        void'(bist_due_capture.pop_front());
+        void'(bist_due_bank.pop_front());
+        void'(bist_due_address.pop_front());
       end else if (bist_have_last && bist_dout !== bist_last) begin
         fail($sformatf("bist_dout changed to %h without a read (holds %h)", bist_dout, bist_last));
       end
     end
   end
+
+  // The core writes the banks with its tiles, so the model keeps no word across a tile.
+  task automatic bist_forget();
+    foreach (bist_known[bank, address]) bist_known[bank][address] = 1'b0;
+  endtask
 
   task automatic bist_access(input int bank, input bit enable, input bit write, input bit read, input int address, input logic [31:0] data, input logic [31:0] mask);
     core_edge();
@@ -943,10 +964,42 @@ module swd_tb;
     bist_din = data;
     bist_bm = mask;
     if (enable && read) begin
+      if (!bist_known[bank][address]) fail($sformatf("bench reads bank %0d word %0d before writing it through BIST", bank, address));
       bist_due_cycle.push_back(longint'(cycle) + 5);
       bist_due_data.push_back(bist_memory[bank][address]);
+      bist_due_capture.push_back(1'b0);
+      bist_due_bank.push_back(bank);
+      bist_due_address.push_back(address);
     end
-    if (enable && write) bist_memory[bank][address] = (bist_memory[bank][address] & ~mask) | (data & mask);
+    if (enable && write) begin
+      bist_memory[bank][address] = (bist_memory[bank][address] & ~mask) | (data & mask);
+      if (mask == '1) bist_known[bank][address] = 1'b1;
+    end
+  endtask
+
+  // A read of a word that the core left, which the model takes from bist_dout
+  task automatic bist_capture(input int bank, input int address);
+    core_edge();
+    bist_bank = 3'(bank);
+    bist_men = 1'b1;
+    bist_wen = 1'b0;
+    bist_ren = 1'b1;
+    bist_addr = 9'(address);
+    bist_din = next_random();
+    bist_bm = next_random();
+    bist_due_cycle.push_back(longint'(cycle) + 5);
+    bist_due_data.push_back('0);
+    bist_due_capture.push_back(1'b1);
+    bist_due_bank.push_back(bank);
+    bist_due_address.push_back(address);
+  endtask
+
+  task automatic bist_write(input int bank, input int address);
+    bist_access(bank, 1'b1, 1'b1, 1'b0, address, next_random(), next_random());
+  endtask
+
+  task automatic bist_read(input int bank, input int address);
+    bist_access(bank, 1'b1, 1'b0, 1'b1, address, '0, '0);
   endtask
 
   task automatic bist_idle();
@@ -956,8 +1009,9 @@ module swd_tb;
     bist_ren = 1'b0;
   endtask
 
-  task automatic bist_enter(input int tiles_before);
-    int edges;
+  // Returns just after the edge at which bist_active is first seen high, so that the caller's
+  // next access falls in the first cycle that may carry one.
+  task automatic bist_enter(input int tiles_before, output int edges);
     bist_entry_tiles = tiles_before;
     bist_entry_check = 1'b1;
     edges = 0;
@@ -971,6 +1025,66 @@ module swd_tb;
     end
     bist_have_last = 1'b0;
     bist_checking = 1'b1;
+  endtask
+
+  // From the first cycle after entry: a full write, its read in the next cycle, then a write of
+  // the other set at the same address and reads of both
+  task automatic bist_first_accesses(input int bank, input int other_bank);
+    int address;
+    address = int'(next_random() % 512);
+    bist_drive(bank, 1'b1, 1'b1, 1'b0, address, next_random(), '1);
+    bist_read(bank, address);
+    bist_access(other_bank, 1'b1, 1'b1, 1'b0, address, next_random(), '1);
+    bist_read(bank, address);
+    bist_read(other_bank, address);
+    bist_idle();
+  endtask
+
+  // Reads of all eight banks at one address in consecutive cycles, in bank order or shuffled
+  task automatic bist_read_banks(input int address, input bit shuffled);
+    int order [8];
+    foreach (order[i]) order[i] = i;
+    if (shuffled) begin
+      for (int i = 7; i > 0; i--) begin
+        int pick;
+        int swap;
+        pick = int'(next_random() % (i + 1));
+        swap = order[i];
+        order[i] = order[pick];
+        order[pick] = swap;
+      end
+    end
+    foreach (order[i]) bist_read(order[i], address);
+  endtask
+
+  // One bank of set A and one of set B at one address, changing set in every cycle, so that each
+  // kind of access follows a write of the other set both ways round
+  task automatic bist_cross_sets(input int bank_a, input int bank_b, input int address);
+    bist_write(bank_a, address);
+    bist_read(bank_b, address);
+    bist_write(bank_b, address);
+    bist_read(bank_a, address);
+    bist_write(bank_a, address);
+    bist_write(bank_b, address);
+    bist_read(bank_a, address);
+    bist_read(bank_b, address);
+    bist_write(bank_b, address);
+    bist_write(bank_a, address);
+    bist_read(bank_b, address);
+    bist_read(bank_a, address);
+  endtask
+
+  // Random accesses that change set in every cycle. Most keep the address of the access before.
+  task automatic bist_alternate(input int count);
+    int address;
+    int bank;
+    address = int'(next_random() % 512);
+    for (int step = 0; step < count; step++) begin
+      bank = (step % 2) * 4 + int'(next_random() % 4);
+      if (chance(30)) address = int'(next_random() % 512);
+      if (chance(50)) bist_write(bank, address);
+      else bist_read(bank, address);
+    end
   endtask
 
   task automatic bist_exit();
@@ -991,15 +1105,15 @@ module swd_tb;
 
   // Reads in the last cycle before bist_en falls and in the cycle that it falls, both taken,
   // then a read in the next cycle, which bist_active low refuses, so bist_dout holds.
-  task automatic bist_exit_with_reads(input int bank, input int first, input int second, input int refused);
-    if (bist_memory[bank][second] === bist_memory[bank][refused]) fail("BIST exit reads chosen with equal data");
-    bist_access(bank, 1'b1, 1'b0, 1'b1, first, '0, '0);
+  task automatic bist_exit_with_reads(input int first_bank, input int first, input int second_bank, input int second, input int refused_bank, input int refused);
+    if (bist_memory[second_bank][second] === bist_memory[refused_bank][refused]) fail("BIST exit reads chosen with equal data");
+    bist_read(first_bank, first);
     core_edge();
     bist_en = 1'b0;
-    bist_drive(bank, 1'b1, 1'b0, 1'b1, second, '0, '0);
+    bist_drive(second_bank, 1'b1, 1'b0, 1'b1, second, '0, '0);
     core_edge();
     if (bist_active !== 1'b0) fail("bist_active did not fall at the edge after bist_en fell");
-    bist_bank = 3'(bank);
+    bist_bank = 3'(refused_bank);
     bist_men = 1'b1;
     bist_wen = 1'b0;
     bist_ren = 1'b1;
@@ -1009,6 +1123,46 @@ module swd_tb;
     if (bist_due_cycle.size() != 0) fail("BIST reads still due after exit");
     bist_checking = 1'b0;
   endtask
+
+  // A masked write in the cycle that bist_en falls is taken. A write of the inverted word in the
+  // next cycle is refused, which the next entry reads back.
+  task automatic bist_exit_with_writes(input int bank, input int address, input int refused_bank, input int refused);
+    core_edge();
+    bist_en = 1'b0;
+    bist_drive(bank, 1'b1, 1'b1, 1'b0, address, next_random(), next_random());
+    core_edge();
+    if (bist_active !== 1'b0) fail("bist_active did not fall at the edge after bist_en fell");
+    bist_bank = 3'(refused_bank);
+    bist_men = 1'b1;
+    bist_wen = 1'b1;
+    bist_ren = 1'b0;
+    bist_addr = 9'(refused);
+    bist_din = ~bist_memory[refused_bank][refused];
+    bist_bm = '1;
+    bist_idle();
+    repeat (6) core_edge();
+    bist_checking = 1'b0;
+  endtask
+
+  // Words out of place after a tile of one negative value, with the given set loaded. Only
+  // points whose combined digits are all 0 hold data, with a zero imaginary part: in the loaded
+  // set bin (0, 0) in its first bank at word 0, and in the other set, which holds the fifth
+  // pass, the points (0, l0) in bank l0 at word 16 l0.
+  function automatic int constant_spectrum_faults(input int loaded);
+    int faults;
+    faults = 0;
+    for (int bank = 0; bank < 8; bank++) begin
+      for (int address = 0; address < 512; address++) begin
+        bit held;
+        logic [31:0] word;
+        word = bist_memory[bank][address];
+        if (bank / 4 == loaded) held = bank % 4 == 0 && address == 0;
+        else held = address == 16 * (bank % 4);
+        if (held ? (word[31] !== 1'b1 || word[15:0] !== 16'h0) : (word !== 32'h0)) faults++;
+      end
+    end
+    return faults;
+  endfunction
 
   function automatic logic [31:0] bist_pattern(int bank, int address, int round);
     return {8'(bank * 37 + round), 8'(address), 7'(address >> 1) ^ 7'(round), address[0], 8'(~bank)} ^ (round[0] ? 32'haaaa_5555 : 32'h0);
@@ -1427,10 +1581,14 @@ module swd_tb;
     int taken_before;
     int entry_edges;
     int reset_edges;
+    int edges;
+    int kept;
+    int refused;
     load_case("short");
     watchdog_us = 2500.0;
     power_on();
     wait_configured();
+    bist_forget();
 
     // Entry in the middle of the first tile's load
     expect_case(0);
@@ -1438,14 +1596,8 @@ module swd_tb;
     wait_beats(500 + int'(next_random() % 300), case_limit_cycles());
     core_edge();
     bist_en = 1'b1;
-    bist_enter(1);
-
-    // Accesses from the first cycle after entry, to bank 0 and bank 7
-    bist_drive(0, 1'b1, 1'b1, 1'b0, 3, 32'h0123_4567, '1);
-    bist_access(7, 1'b1, 1'b1, 1'b0, 5, 32'h89ab_cdef, '1);
-    bist_access(0, 1'b1, 1'b0, 1'b1, 3, '0, '0);
-    bist_access(7, 1'b1, 1'b0, 1'b1, 5, '0, '0);
-    bist_idle();
+    bist_enter(1, edges);
+    bist_first_accesses(0, 7);
     wait_status(32'h4, 32'h4, "bist_active");
 
     // Every bank through the BIST port
@@ -1454,7 +1606,19 @@ module swd_tb;
         bist_access(bank, 1'b1, 1'b1, 1'b0, address, bist_pattern(bank, address, 0), '1);
     for (int bank = 0; bank < 8; bank++)
       for (int address = 0; address < 512; address++)
-        bist_access(bank, 1'b1, 1'b0, 1'b1, address, '0, '0);
+        bist_read(bank, address);
+
+    // Eight banks back to back
+    bist_read_banks(0, 1'b0);
+    bist_read_banks(511, 1'b0);
+    for (int round = 0; round < 16; round++) bist_read_banks(int'(next_random() % 512), 1'b1);
+
+    // Sets A and B in alternate cycles
+    for (int pair = 0; pair < 16; pair++) bist_cross_sets(pair % 4, 4 + (pair + pair / 4) % 4, int'(next_random() % 512));
+    bist_alternate(400);
+    for (int round = 0; round < 4; round++) bist_read_banks(int'(next_random() % 512), 1'b1);
+
+    // Masked writes, ignored accesses and read-write pairs in one bank
     for (int bank = 0; bank < 8; bank++) begin
       for (int step = 0; step < 24; step++) begin
         int address;
@@ -1464,29 +1628,30 @@ module swd_tb;
           0: bist_access(bank, 1'b1, 1'b1, 1'b0, address, bist_pattern(bank, address, 1), mask);
           1: bist_access(bank, 1'b0, 1'b1, 1'b0, address, ~bist_pattern(bank, address, 2), '1);
           2: begin
-            bist_access(bank, 1'b1, 1'b0, 1'b1, address, '0, '0);
+            bist_read(bank, address);
             bist_access(bank, 1'b1, 1'b1, 1'b0, address, bist_pattern(bank, address, 3), mask);
           end
           default: begin
             bist_access(bank, 1'b1, 1'b1, 1'b0, address, bist_pattern(bank, address, 4), '1);
-            bist_access(bank, 1'b1, 1'b0, 1'b1, address, '0, '0);
+            bist_read(bank, address);
             bist_access(bank, 1'b0, 1'b0, 1'b1, address ^ 1, '0, '0);
           end
         endcase
-        bist_access(bank, 1'b1, 1'b0, 1'b1, address, '0, '0);
+        bist_read(bank, address);
         if (step % 3 == 0) bist_idle();
       end
     end
     for (int bank = 0; bank < 8; bank++)
       for (int address = 0; address < 512; address += 17)
-        bist_access(bank, 1'b1, 1'b0, 1'b1, address, '0, '0);
-    bist_exit_with_reads(7, 200, 201, 202);
+        bist_read(bank, address);
+    bist_exit_with_reads(2, 200, 5, 201, 6, 202);
     if (bist_reads_checked < 8 * 512) fail($sformatf("only %0d BIST reads checked", bist_reads_checked));
     wait_status(32'h4, 32'h0, "BIST ended");
 
     // The push goes on with its second tile after exit.
     wait_beats(beat_count, case_limit_cycles());
     while (tiles_seen < case_tiles) core_edge();
+    bist_forget();
 
     // A first beat offered in the cycle that bist_en rises, with the fit running
     restart_beats(0);
@@ -1500,12 +1665,13 @@ module swd_tb;
     if (trk_ready !== 1'b1) fail("trk_ready low in the cycle that bist_en rose");
     core_edge();
     if (beat_next != 1) fail("first beat offered with bist_en was not taken");
-    bist_enter(taken_before + 1);
+    bist_enter(taken_before + 1, edges);
+    bist_first_accesses(5, 2);
     for (int address = 0; address < 64; address++) begin
       bist_access(address % 8, 1'b1, 1'b1, 1'b0, address, bist_pattern(address % 8, address, 5), '1);
-      bist_access(address % 8, 1'b1, 1'b0, 1'b1, address, '0, '0);
+      bist_read(address % 8, address);
     end
-    bist_exit_with_reads(0, 0, 8, 16);
+    bist_exit_with_reads(0, 0, 4, 12, 0, 16);
     wait_beats(beat_count, case_limit_cycles());
     wait_results(case_limit_cycles());
 
@@ -1522,22 +1688,36 @@ module swd_tb;
       end
     join
     check_counters(3 * case_frame_errors);
+    bist_forget();
 
-    // Entry from an idle core, then a core reset in BIST with bist_en held high. The core
-    // enters again, but it may not see bist_en before its reset has left the two-stage
-    // synchronizer, so the entry takes at least two cycles more than from idle.
+    // Entry from an idle core, with a taken and a refused write at exit
     core_edge();
     bist_en = 1'b1;
-    entry_edges = 0;
-    while (bist_active !== 1'b1) begin
-      core_edge();
-      entry_edges++;
-      if (entry_edges > 100) begin
-        fail("bist_active never rose from an idle core");
-        finish_run();
-      end
-    end
+    bist_enter(tiles_seen, entry_edges);
+    if (entry_edges > 100) fail($sformatf("bist_active rose %0d cycles after bist_en from an idle core", entry_edges));
+    bist_first_accesses(3, 4);
+    kept = int'(next_random() % 512);
+    refused = int'(next_random() % 512);
+    bist_access(6, 1'b1, 1'b1, 1'b0, kept, next_random(), '1);
+    bist_access(1, 1'b1, 1'b1, 1'b0, refused, next_random(), '1);
+    bist_read(6, kept);
+    bist_read(1, refused);
+    bist_exit_with_writes(6, kept, 1, refused);
+
+    // Entry again from idle, reading both words in the first cycles
+    core_edge();
+    bist_en = 1'b1;
+    bist_enter(tiles_seen, edges);
+    bist_drive(1, 1'b1, 1'b0, 1'b1, refused, '0, '0);
+    bist_read(6, kept);
+    bist_idle();
     wait_core_cycles(20);
+    if (bist_due_cycle.size() != 0) fail("BIST reads still due before the core reset");
+    bist_checking = 1'b0;
+
+    // A core reset in BIST with bist_en held high. The core enters again, but it may not see
+    // bist_en before its reset has left the two-stage synchronizer, so the entry takes at least
+    // two cycles more than from idle.
     pulse_core_reset(0.62, 0);
     reset_edges = 0;
     while (bist_active !== 1'b1) begin
@@ -1550,9 +1730,41 @@ module swd_tb;
     end
     if (reset_edges < entry_edges + 2)
       fail($sformatf("bist_active rose %0d cycles after the core reset, an idle entry takes %0d", reset_edges, entry_edges));
+    bist_have_last = 1'b0;
+    bist_checking = 1'b1;
+    bist_first_accesses(4, 3);
     bist_exit();
     wait_configured();
     check_counters(0);
+
+    // Entry during the first tile of the limits case, a constant full-scale tile. Both sets are
+    // read through BIST, and the push goes on after exit.
+    load_case("limits");
+    fork
+      run_case(0);
+      begin
+        int faults_a;
+        int faults_b;
+        wait_beats(600, case_limit_cycles());
+        core_edge();
+        bist_en = 1'b1;
+        bist_enter(1, edges);
+        for (int bank = 0; bank < 8; bank++)
+          for (int address = 0; address < 512; address++)
+            bist_capture(bank, address);
+        bist_idle();
+        wait_core_cycles(8);
+        faults_a = constant_spectrum_faults(0);
+        faults_b = constant_spectrum_faults(1);
+        if (faults_a != 0 && faults_b != 0)
+          fail($sformatf("spectrum of the constant tile through BIST: %0d words out of place with set A loaded, %0d with set B", faults_a, faults_b));
+        bist_read_banks(0, 1'b1);
+        bist_cross_sets(0, 4, 16);
+        bist_exit();
+      end
+    join
+    check_counters(case_frame_errors);
+    $display("%0d BIST reads checked", bist_reads_checked);
   endtask
 
   // Reset values after power-up, the short run of the random-start checks

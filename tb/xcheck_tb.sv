@@ -4,7 +4,7 @@ module xcheck_tb;
   localparam real REG_PERIOD_NS = 20.0;
   localparam int IDLE_CYCLES = 300;
   localparam int ACK_LIMIT = 16;
-  localparam logic [31:0] ID_VALUE = 32'h5357_0001;
+  localparam logic [31:0] ID_VALUE = 32'h5357_0101;
 
   // CLOCKS
   logic clk_core = 1'b0;

@@ -276,7 +276,7 @@ module swd_regs_tb;
 
   function automatic logic [31:0] model_read(input logic [7:0] address);
     case (address)
-      ADDR_ID:         return ID_VALUE;
+      ADDR_ID:         return 32'h5357_0101;
       ADDR_BAND:       return {19'd0, model.band_hi, 3'd0, model.band_lo};
       ADDR_WAVENUMBER: return {15'd0, model.direction, 4'd0, model.wn_hi, 4'd0, model.wn_lo};
       ADDR_VSCALE:     return {16'd0, model.vscale};
