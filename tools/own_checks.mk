@@ -133,7 +133,7 @@ $(OWN_RTL_BENCH): $(RTL) tb/swd_tb.sv scripts/activity.py
 	$(VERILATOR) --binary --timing -j $(OWN_THREADS) --build-jobs $(OWN_THREADS) -O1 \
 	    -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN --timescale 1ns/1ps \
 	    --x-initial unique --x-assign unique --top-module swd_tb -Mdir $(OWN_START)/obj -o swd_rtl \
-	    $(OWN_START)/clock_gate.v $(OWN_SRAM_MODELS) $(RTL) tb/swd_tb.sv > $(OWN_START)/build.log 2>&1 \
+	    $(OWN_START)/clock_gate.v $(OWN_START)/tie_cells.v $(OWN_SRAM_MODELS) $(RTL) tb/swd_tb.sv > $(OWN_START)/build.log 2>&1 \
 	    || { grep -m 10 '%Error' $(OWN_START)/build.log; exit 1; }
 
 own-start: $(OWN_RTL_BENCH) $(OWN_GATES)
