@@ -16,7 +16,7 @@ UNITS ?= swd_loader swd_network swd_fft swd_peak swd_fit swd_regs swd_ctrl swd_b
 
 # LAYOUT SCRIPTS
 # Placement is redone only when its own scripts change, the clock tree and routing when theirs do.
-PLACE_SCRIPTS = $(addprefix flow/,outline.tcl tracks.tcl scan.tcl floorplan.tcl pdn.tcl keepouts.tcl scan_chains.tcl pins.tcl placed.tcl fastroute.tcl)
+PLACE_SCRIPTS = $(addprefix flow/,outline.tcl revision.tcl spares.tcl tracks.tcl scan.tcl floorplan.tcl pdn.tcl keepouts.tcl scan_chains.tcl pins.tcl placed.tcl fastroute.tcl)
 LAYOUT_SCRIPTS = $(addprefix flow/,clock_gates.tcl clock_tree.tcl sram_lead.tcl global_route.tcl fill.tcl eco.tcl sram_clock.tcl)
 
 .PHONY: all test ci synth place layout signoff equivalence early check-floorplan picture power-parts FORCE

@@ -46,6 +46,12 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(SWD_FLOW)/keepouts.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SWD_FLOW)/scan_chains.tcl
 export PRE_IO_PLACEMENT_TCL = $(SWD_FLOW)/pins.tcl
 export PLACE_DENSITY = 0.50
+# Spare clusters and the revision cells are placed after global placement (spares.tcl). The
+# pitch is derived in the specification's floorplan section.
+export POST_GLOBAL_PLACE_TCL = $(SWD_FLOW)/spares.tcl
+export SWD_SPARE_PITCH = 180
+# Every logic cell stands within this distance of a spare cluster's centre (155 um when placed).
+export SWD_SPARE_REACH = 160
 export POST_DETAIL_PLACE_TCL = $(SWD_FLOW)/placed.tcl
 
 # CLOCK TREE

@@ -45,3 +45,5 @@ set ::env(CORE_AREA) [list $margin $margin [expr {$margin + $width}] [expr {$mar
 set ::env(DIE_AREA) [list 0 0 [expr {2 * $margin + $width}] [expr {2 * $margin + $height}]]
 puts [format "Outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, utilization %.3f" \
     $cell_area $macro_area $width $height [expr {($cell_area + $macro_area) / $width / $height}]]
+
+source [file join [file dirname [info script]] revision.tcl]

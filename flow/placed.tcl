@@ -3,6 +3,12 @@
 with_output_to_variable setup {
     check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
 }
+
+# Spare flops have their clock pin tied low until an ECO uses them, so they are the only
+# registers without a clock. Their pins are taken out of the list, and nothing else is.
+set spare_clocks [regexp -all -line {^  spare_[0-9]+_[0-9]+_flop/CLK$} $setup]
+set setup [regsub -all -line {^  spare_[0-9]+_[0-9]+_flop/CLK\n?} $setup ""]
+set setup [regsub -line "^Warning: There are $spare_clocks unclocked register/latch pins\\.\n?" $setup ""]
 if {[string trim $setup] ne ""} {
     utl::error FLW 910 "Constraints leave paths untimed:\n$setup"
 }

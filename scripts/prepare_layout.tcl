@@ -64,10 +64,11 @@ if {![file exists $out/swd.spef]} {
     exit 1
 }
 
-# Tie cells drive constant nets that may have no wire, so only other drivers count.
+# Tie cells drive constant nets that may have no wire, and spare cells' outputs are open, so only
+# other drivers count.
 read_spef $out/swd.spef
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
-set missing [lsearch -all -inline -regexp [split $annotation \n] {^\s+\S+/(?!L_LO$|L_HI$)\S+$}]
+set missing [lsearch -all -inline -regexp [split $annotation \n] {^\s+(?!spare_[0-9]+_[0-9]+_)\S+/(?!L_LO$|L_HI$)\S+$}]
 if {![string match "*unannotated drivers*" $annotation]} {
     puts "PREPARE FAIL: no parasitic annotation report"
     exit 1
