@@ -8,8 +8,10 @@ import sys
 FILLER = re.compile(r"sg13g2_(fill|decap)_\d+")
 
 # The floorplan check's utilization window belongs to the placed design, the pins and wires to
-# the routed one.
-ITEMS = [("utilization", "placed"), ("pin sides", "final"), ("routing layers", "final")]
+# the routed one. The spare and revision cells are judged as the routed design leaves them.
+ITEMS = [("utilization", "placed"), ("pin sides", "final"), ("routing layers", "final"),
+         ("spare cells", "final"), ("spare ties", "final"), ("tie fanout", "final"), ("spare outputs", "final"),
+         ("spare keep-outs", "final"), ("spare reach", "final"), ("revision cells", "final")]
 
 
 def without_filler(source, target):
@@ -44,7 +46,8 @@ def floorplan_check(def_path, config):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Utilization, pin sides and routing layers, by the floorplan check.")
+    parser = argparse.ArgumentParser(
+        description="Utilization, pin sides, routing layers, spare and revision cells, by the floorplan check.")
     parser.add_argument("--placed", required=True, help="placed DEF")
     parser.add_argument("--def", dest="def_path", required=True, help="routed DEF")
     parser.add_argument("--config", default="flow/config.mk")

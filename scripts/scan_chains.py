@@ -12,6 +12,7 @@ CLOCK_GATE = re.compile(r"sg13g2_(s)?lgcp_\d+")
 BUFFER = re.compile(r"sg13g2_(buf|dlygate)\w*")
 INVERTER = re.compile(r"sg13g2_inv_\d+")
 FIRST_STAGE = re.compile(r"(sync|reset)\.stage\b")
+SPARE_FLOP = re.compile(r"spare_\d+_\d+_flop")
 
 
 def transparent(master):
@@ -72,6 +73,7 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--top", default="swd")
     parser.add_argument("--plusargs", help="file for the shift bench's chain lengths")
+    parser.add_argument("--spare-flops", type=int, default=55, help="spare flops expected, one in each cluster")
     args = parser.parse_args()
 
     try:
@@ -81,7 +83,10 @@ def main():
         return 1
     loads = netlist.loads(read_directions())
     domain = clock_domains(netlist, loads)
-    flops = {name for name, (master, _) in netlist.instances.items() if SCAN_FLOP.fullmatch(master)}
+    # Spare flops are tied off and stay off the chains until an ECO uses them.
+    scan_flops = {name for name, (master, _) in netlist.instances.items() if SCAN_FLOP.fullmatch(master)}
+    spare_flops = sorted(name for name in scan_flops if SPARE_FLOP.fullmatch(name))
+    flops = scan_flops - set(spare_flops)
     plain_flops = sorted(name for name, (master, _) in netlist.instances.items() if PLAIN_FLOP.fullmatch(master))
     faults = []
 
@@ -122,6 +127,15 @@ def main():
         faults.append(f"{len(left)} scan flops on no chain, {' '.join(left[:3])}")
     if plain_flops:
         faults.append(f"{len(plain_flops)} flops without scan, {' '.join(plain_flops[:3])}")
+
+    # SPARE FLOPS
+    spliced = [name for name in spare_flops if name in chained]
+    print(f"spare flops: {len(spare_flops)} of {args.spare_flops}, on a chain: {' '.join(spliced[:3]) or 'none'}")
+    if spliced:
+        faults.append(f"{len(spliced)} spare flops on chains, {' '.join(spliced[:3])}")
+    if len(spare_flops) != args.spare_flops:
+        faults.append(f"{len(spare_flops)} spare flops, not {args.spare_flops}")
+
     for fault in faults:
         print(f"fault: {fault}")
 
@@ -129,8 +143,8 @@ def main():
         with open(args.plusargs, "w") as file:
             file.write(" ".join(f"+length{i}={n} +invert{i}={v}" for i, (n, v) in enumerate(zip(lengths, inversions))) + "\n")
     verdict = "FAIL" if faults or not flops else "PASS"
-    print(f"SCAN CHAINS {verdict}: {len(chained)} of {len(flops)} scan flops on {CORE_CHAINS + 1} chains, "
-          f"lengths {' '.join(map(str, lengths))}")
+    print(f"SCAN CHAINS {verdict}: {len(set(chained) & flops)} of {len(flops)} scan flops on {CORE_CHAINS + 1} chains, "
+          f"lengths {' '.join(map(str, lengths))}, {len(spare_flops) - len(spliced)} spare flops off the chains")
     return 0 if verdict == "PASS" else 1
 
 
