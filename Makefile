@@ -12,7 +12,7 @@ FLOW_CONFIG ?= flow/config.mk
 # The RTL list is the design description's, with the package first.
 RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null \
     || echo rtl/swd_pkg.sv $(filter-out rtl/swd_pkg.sv,$(sort $(wildcard rtl/*.sv))))
-UNITS ?= swd_loader swd_network swd_fft swd_peak swd_fit swd_regs swd_ctrl swd_bist swd_results swd_sram
+UNITS ?= swd_loader swd_network swd_fft swd_peak swd_fit swd_regs swd_ctrl swd_bist swd_bist_stage swd_results swd_sram
 
 # LAYOUT SCRIPTS
 # Placement is redone only when its own scripts change, the clock tree and routing when theirs do.

@@ -22,6 +22,7 @@
     "rtl/swd_loader.sv",
     "rtl/swd_network.sv",
     "rtl/swd_bist.sv",
+    "rtl/swd_bist_stage.sv",
     "rtl/swd_ctrl.sv",
     "rtl/swd.sv"
   ],

@@ -274,11 +274,12 @@ module swd
 
   // BIST PORT
   logic [7:0]  bist_select;
-  logic        bist_write;
-  logic        bist_read;
-  logic [8:0]  bist_address;
-  logic [31:0] bist_data;
-  logic [31:0] bist_mask;
+  logic [1:0]  bist_set_select;
+  logic        bist_port_write;
+  logic        bist_port_read;
+  logic [8:0]  bist_port_address;
+  logic [31:0] bist_port_data;
+  logic [31:0] bist_port_mask;
 
   swd_bist u_bist (
     .clk            (clk_core),
@@ -293,18 +294,31 @@ module swd
     .bist_dout      (bist_dout),
     .bist_active    (bist_active),
     .bank_select    (bist_select),
-    .port_wen       (bist_write),
-    .port_ren       (bist_read),
-    .port_address   (bist_address),
-    .port_data      (bist_data),
-    .port_mask      (bist_mask),
+    .set_select     (bist_set_select),
+    .port_wen       (bist_port_write),
+    .port_ren       (bist_port_read),
+    .port_address   (bist_port_address),
+    .port_data      (bist_port_data),
+    .port_mask      (bist_port_mask),
     .bank_read_data (bank_read_data)
   );
 
   // BANKS
-  // Set A is banks 0 to 3, set B banks 4 to 7.
+  // Set A is banks 0 to 3, set B banks 4 to 7. The second bank of each set holds the set's BIST
+  // stage, which drives the BIST pins of all four, so that the port registers' wires reach two
+  // places instead of eight.
+  logic [7:0]        stage_write;
+  logic [7:0]        stage_read;
+  logic [7:0][8:0]   stage_address;
+  logic [7:0][31:0]  stage_data;
+  logic [7:0][31:0]  stage_mask;
+
   for (genvar bank = 0; bank < 8; bank++) begin : g_bank
-    swd_sram u_bank (
+    localparam int STAGE_BANK = (bank / 4) * 4 + 1;
+
+    swd_sram #(
+      .BIST_STAGE(bank == STAGE_BANK)
+    ) u_bank (
       .clk             (clk_core),
       .rst_n           (core_rst_n),
       .scan_en         (scan_en),
@@ -315,11 +329,22 @@ module swd
       .request_data    (bank_data[bank]),
       .bist_enable     (bist_enable),
       .bist_select     (bist_select[bank]),
-      .bist_write      (bist_write),
-      .bist_read       (bist_read),
-      .bist_address    (bist_address),
-      .bist_data       (bist_data),
-      .bist_mask       (bist_mask),
+      .bist_set_select (bist_set_select[bank / 4]),
+      .port_wen        (bist_port_write),
+      .port_ren        (bist_port_read),
+      .port_address    (bist_port_address),
+      .port_data       (bist_port_data),
+      .port_mask       (bist_port_mask),
+      .stage_write     (stage_write[bank]),
+      .stage_read      (stage_read[bank]),
+      .stage_address   (stage_address[bank]),
+      .stage_data      (stage_data[bank]),
+      .stage_mask      (stage_mask[bank]),
+      .bist_write      (stage_write[STAGE_BANK]),
+      .bist_read       (stage_read[STAGE_BANK]),
+      .bist_address    (stage_address[STAGE_BANK]),
+      .bist_data       (stage_data[STAGE_BANK]),
+      .bist_mask       (stage_mask[STAGE_BANK]),
       .read_data       (bank_read_data[bank])
     );
   end

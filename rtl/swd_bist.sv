@@ -15,7 +15,8 @@ module swd_bist (
   input  logic             bist_active,
 
   // BANKS
-  output logic [7:0]       bank_select,    // the bank's pin registers take the access at the next edge
+  output logic [7:0]       bank_select,    // the bank's A_BIST_MEN takes the access at the next edge
+  output logic [1:0]       set_select,     // the set's stage registers take the access at the next edge
   output logic             port_wen,
   output logic             port_ren,
   output logic [8:0]       port_address,
@@ -56,10 +57,13 @@ module swd_bist (
     for (int bank = 0; bank < 8; bank++) begin
       bank_select[bank] = access & (port_bank == 3'(bank));
     end
+    for (int set = 0; set < 2; set++) begin
+      set_select[set] = access & (port_bank[2] == 1'(set));
+    end
   end
 
   // READ RETURN
-  // The bank's pin register, macro and read register follow the port register, so the word
+  // The set's stage register, macro and read register follow the port register, so the word
   // reaches bist_dout four edges after the port sampled the access.
   logic [3:1]      read_valid;
   logic [3:1][2:0] read_bank;

@@ -1,5 +1,7 @@
-// One SRAM bank with its pin registers, BIST pin registers, read register, clock gate and BIST guard.
-module swd_sram (
+// One SRAM bank with its pin registers, BIST enables, read register, clock gate and BIST guard.
+module swd_sram #(
+  parameter bit BIST_STAGE = 1'b0    // the bank holds its set's BIST stage
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -10,7 +12,18 @@ module swd_sram (
   input  logic [31:0] request_data,
   input  logic        bist_enable,     // from the sequencer, one edge ahead of A_BIST_EN
   input  logic        bist_select,     // BIST access to this bank at the next edge
-  input  logic        bist_write,
+  input  logic        bist_set_select, // BIST access to a bank of this set at the next edge
+  input  logic        port_wen,        // BIST port registers
+  input  logic        port_ren,
+  input  logic [8:0]  port_address,
+  input  logic [31:0] port_data,
+  input  logic [31:0] port_mask,
+  output logic        stage_write,     // the set's BIST stage, where this bank holds it
+  output logic        stage_read,
+  output logic [8:0]  stage_address,
+  output logic [31:0] stage_data,
+  output logic [31:0] stage_mask,
+  input  logic        bist_write,      // from the set's BIST stage, in step with A_BIST_MEN
   input  logic        bist_read,
   input  logic [8:0]  bist_address,
   input  logic [31:0] bist_data,
@@ -73,31 +86,31 @@ module swd_sram (
     end
   end
 
-  // BIST PIN REGISTERS
-  // Each bank registers its own BIST access on its own clock, so that only this macro's clock
-  // leads these registers, as it leads the functional pin registers.
-  logic        pin_bist_write;
-  logic        pin_bist_read;
-  logic [8:0]  pin_bist_address;
-  logic [31:0] pin_bist_data;
-  logic [31:0] pin_bist_mask;
-
-  always_ff @(posedge bank_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      pin_bist_write <= 1'b0;
-      pin_bist_read <= 1'b0;
-    end else if (bist_select) begin
-      pin_bist_write <= bist_write;
-      pin_bist_read <= bist_read;
-    end
-  end
-
-  always_ff @(posedge bank_clk) begin
-    if (bist_select) begin
-      pin_bist_address <= bist_address;
-      pin_bist_data <= bist_data;
-      pin_bist_mask <= bist_mask;
-    end
+  // BIST STAGE
+  // One bank of each set holds the set's BIST stage on its own gated clock, which is open for the
+  // whole of BIST, so that the macros' clock leads the stage as it leads the bank's registers.
+  if (BIST_STAGE) begin : g_stage
+    swd_bist_stage u_bist_stage (
+      .clk          (bank_clk),
+      .rst_n        (rst_n),
+      .select       (bist_set_select),
+      .port_wen     (port_wen),
+      .port_ren     (port_ren),
+      .port_address (port_address),
+      .port_data    (port_data),
+      .port_mask    (port_mask),
+      .bist_write   (stage_write),
+      .bist_read    (stage_read),
+      .bist_address (stage_address),
+      .bist_data    (stage_data),
+      .bist_mask    (stage_mask)
+    );
+  end else begin : g_no_stage
+    assign stage_write = 1'b0;
+    assign stage_read = 1'b0;
+    assign stage_address = '0;
+    assign stage_data = '0;
+    assign stage_mask = '0;
   end
 
   // MACRO
@@ -116,11 +129,11 @@ module swd_sram (
     .A_BIST_CLK  (bank_clk),
     .A_BIST_EN   (pin_bist_enable),
     .A_BIST_MEN  (pin_bist_memory_enable),
-    .A_BIST_WEN  (pin_bist_write),
-    .A_BIST_REN  (pin_bist_read),
-    .A_BIST_ADDR (pin_bist_address),
-    .A_BIST_DIN  (pin_bist_data),
-    .A_BIST_BM   (pin_bist_mask)
+    .A_BIST_WEN  (bist_write),
+    .A_BIST_REN  (bist_read),
+    .A_BIST_ADDR (bist_address),
+    .A_BIST_DIN  (bist_data),
+    .A_BIST_BM   (bist_mask)
   );
 
   // READ REGISTER
