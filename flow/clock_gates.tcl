@@ -125,5 +125,16 @@ foreach cell $::clock_trunk {
     set_dont_touch [[$cell findITerm X] getNet]
 }
 lappend ::clock_trunk $free
+
+# REGISTER CLOCK ROOT
+# A buffer under the clk_reg pin drives the register clock's tree, so that the pin sees one short
+# wire and one input, as clk_core does. With the tree's buffers hung on the pin, its wire reached
+# 0.3 mm, which a timing model can hold only as a lumped pin capacitance.
+set reg_net [[$block findBTerm clk_reg] getNet]
+set pin_box [[lindex [[$block findBTerm clk_reg] getBPins] 0] getBBox]
+set reg_root [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [load_pins $reg_net] \
+    -location [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}] $root_y] \
+    -buffer_name clock_reg_root -net_name clock_reg_root_net]
+set_dont_touch $reg_root
 detailed_placement
-puts "Clock tree: root [$root getName] and [expr {[llength $::clock_trunk] - 1}] trunk buffers, [llength $free_loads] pins on the free tap"
+puts "Clock tree: root [$root getName] and [expr {[llength $::clock_trunk] - 1}] trunk buffers, [llength $free_loads] pins on the free tap, [$reg_root getName] under clk_reg"

@@ -49,6 +49,22 @@ foreach entry $banks {
 puts [format "Floorplan: gaps %.2f um, channel %.2f um, north region %.2f um" $gap \
     [expr {$set_a_y - $core_bottom - $macro_height}] [expr {$core_bottom + $core_height - $set_a_y - $macro_height}]]
 
-# HALOS
-# No row is left within the halo of a macro, so neither placer puts a cell there.
+# HALOS AND GAPS
+# No row is left within the halo of a macro, so neither placer puts a cell there. The rows beside
+# the macros, in the gaps and at the row ends, go too, so that the gaps carry only wires: rails
+# there would need straps of their own, whose via stacks block the gaps' vertical tracks.
 cut_rows -halo_width_x $::env(SWD_HALO) -halo_width_y $::env(SWD_HALO)
+set halo [expr {round($::env(SWD_HALO) * [$block getDbUnitsPerMicron])}]
+set removed 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    foreach entry $banks {
+        set macro [[lindex $entry 1] getBBox]
+        if {[$box yMin] < [$macro yMax] + $halo && [$box yMax] > [$macro yMin] - $halo} {
+            odb::dbRow_destroy $row
+            incr removed
+            break
+        }
+    }
+}
+puts "Floorplan: $removed rows beside the macro rows removed"

@@ -73,17 +73,26 @@ for {set chain 0} {$chain < 7} {incr chain} {
 lappend chains [serpentine [dict get $domains clk_reg] $band]
 
 # CHAIN ENDS
-# A chain must not end on the first stage of a synchronizer, whose output would then reach a
-# port unsynchronized. Such a flop trades places with the one before it.
+# The first and the last flop of a chain are port registers (scan_in and scan_out), which the
+# tree balances with the other port registers. The registers that drive or take an SRAM pin (in
+# the banks and the BIST stages) lag the tree for the SRAM clock lead, and a synchronizer's first
+# stage would reach a port unsynchronized, so neither kind ends a chain. The nearest other flop
+# in the chain's own order moves to that end.
 set first_stage {(_sync|_reset)\.stage(\[[0-9]+\])?\$}
+proc free_end {flop first_stage} {
+    set name [$flop getName]
+    expr {![string match g_bank* $name] && ![string match g_set* $name] && ![regexp $first_stage $name]}
+}
 set index 0
 foreach flops $chains {
-    set position [expr {[llength $flops] - 1}]
-    while {$position > 0 && [regexp $first_stage [[lindex $flops $position] getName]]} {
-        set tail [lindex $flops $position]
-        lset flops $position [lindex $flops [expr {$position - 1}]]
-        lset flops [expr {$position - 1}] $tail
-        incr position -1
+    foreach end {last first} {
+        set order [expr {$end eq "last" ? [lreverse $flops] : $flops}]
+        set position [lsearch -exact [lmap flop $order { free_end $flop $first_stage }] 1]
+        if {$position < 0} {
+            utl::error FLW 921 "Scan: chain $index has no flop that may stand at its $end place"
+        }
+        set order [linsert [lreplace $order $position $position] 0 [lindex $order $position]]
+        set flops [expr {$end eq "last" ? [lreverse $order] : $order}]
     }
     lset chains $index $flops
     incr index
