@@ -72,7 +72,7 @@ $(BUILD)/early.passed: $(BUILD)/early.sha
 check-floorplan: $(PLACE)/swd.def
 	python3 flow/check_floorplan.py --def $(PLACE)/swd.def --config flow/config.mk
 
-picture: runs/swd_placed.png runs/swd_layout.png
+picture: runs/swd_placed.png runs/swd_layout.png runs/swd_spares.png
 
 runs/swd_placed.png: $(PLACE)/swd.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACE)/swd.def PICTURE_PNG=$@ \
@@ -83,6 +83,11 @@ runs/swd_layout.png: $(FINAL)/swd.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL)/swd.def PICTURE_PNG=$@ \
 	    openroad -no_splash -exit flow/picture.tcl > $(BUILD)/picture_layout.log 2>&1 \
 	    || { tail -20 $(BUILD)/picture_layout.log; exit 1; }
+
+runs/swd_spares.png: $(FINAL)/swd.def $(FINAL)/swd.gds flow/picture_spares.py
+	klayout -zz -r flow/picture_spares.py -rd gds=$(FINAL)/swd.gds -rd def=$(FINAL)/swd.def \
+	    -rd lef=$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef -rd png=$@ > $(BUILD)/picture_spares.log 2>&1 \
+	    || { tail -5 $(BUILD)/picture_spares.log; exit 1; }
 
 # SIGN-OFF
 # The whole run takes long: it logs to a file, and only its last lines are printed. The
