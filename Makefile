@@ -89,6 +89,15 @@ runs/swd_spares.png: $(FINAL)/swd.def $(FINAL)/swd.gds flow/picture_spares.py
 	    -rd lef=$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef -rd png=$@ > $(BUILD)/picture_spares.log 2>&1 \
 	    || { tail -5 $(BUILD)/picture_spares.log; exit 1; }
 
+# The gcells that the flow's last global route left over the adjusted capacity, marked on the final
+# layout around the area given (x0,y0,x1,y1 in um).
+MAP_AREA ?= 1350,850,1650,1060
+runs/global_route_map.png: $(FINAL)/swd.def $(FINAL)/swd.gds flow/picture_spares.py
+	klayout -zz -r flow/picture_spares.py -rd gds=$(FINAL)/swd.gds -rd def=$(FINAL)/swd.def \
+	    -rd lef=$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef -rd png=$@ -rd area=$(MAP_AREA) \
+	    -rd congestion=$(PLACE)/reports/ihp-sg13g2/swd/base/congestion_post_recover_power.rpt > $(BUILD)/picture_map.log 2>&1 \
+	    || { tail -5 $(BUILD)/picture_map.log; exit 1; }
+
 # SIGN-OFF
 # The whole run takes long: it logs to a file, and only its last lines are printed. The
 # project's own checks follow, and both must pass.
