@@ -34,6 +34,12 @@ logic, and runs every bench run on each (eleven at first, fifteen now). The bars
      - 17 of 20
      - 96.3%
      - 92.6%
+   * - release 1.1 RTL (revision field, BIST stage per set), BIST run with
+       accesses across the sets and the constant tile's spectrum read back
+     - 28 of 30
+     - 17 of 20
+     - 96.3%
+     - 92.6%
 
 Survivors answered with a better test:
 
@@ -50,7 +56,14 @@ Survivors answered with a better test:
   held high.
 - a BIST write bit stuck on in bank 1: every BIST read now carries random
   data and a random mask, which the port must ignore, so a write taken by
-  mistake changes the bank and a later read shows it.
+  mistake changes the bank and a later read shows it;
+- an address bit of set A's BIST stage inverted (release 1.1): a fault that
+  flips one address bit on every BIST access looks the same through the BIST
+  port alone, so the BIST run now enters BIST in the middle of the limits
+  case's constant full-scale tile and reads all 4,096 words. The
+  specification's bank mapping and transform fix the one word of each bank
+  that may be non-zero, and the inverted bit moved 2 of them with set A
+  loaded and 8 with set B.
 
 Survivors that no port can show, kept as listed weaknesses (the first two from
 the idle-power RTL's draw, the rest from earlier draws):
