@@ -618,7 +618,7 @@ In release 1.0 every bank registered its own access (600 flops), so the 75 wires
 from the port registers fanned out to eight places in the channel and crowded
 the two gaps nearest the BIST pins. The two stages take 150 flops and leave
 the port registers' wires two loads each. The design has 5,985 flops and
-29,761 cells at synthesis, 1,176,127 um2 with the macros.
+29,753 cells at synthesis, 1,176,127 um2 with the eight macros.
 
 Floorplan
 ---------
@@ -725,8 +725,9 @@ one row in the north region (259.8 um). That gives 55 clusters, 605 spare
 cells (2.0% of the 29,761 cells at synthesis) and 220 tie cells. On the placed
 layout the nearest cluster is at most 155 um from any logic cell, which the
 layout check holds to 160 um on the final layout. The four nearest lie within
-about 430 um everywhere, the farthest in the north region's corners, where the
-band has room for one row only. No cluster stands in a gap, a halo or a row
+about 535 um of every logic cell of the final layout, the farthest in the
+north region, where the band has room for one row only, so a fix of the full
+budget there takes its last gates from the channel. No cluster stands in a gap, a halo or a row
 end, since these have no rows.
 
 - Every input is tied through a tie cell of its own cluster: the 19 gate inputs
