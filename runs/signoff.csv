@@ -7,17 +7,17 @@ swd,bench_idle_end_ns,720313
 swd,bench_idle_start_ns,700313
 swd,bench_lanes,2
 swd,bench_tile_cycles,7240
-swd,cell_area_um2,736224
-swd,core_area_um2,2.73556e+06
+swd,cell_area_um2,720413
+swd,core_area_um2,2.33415e+06
 swd,die_area_um2,2.81117e+06
-swd,excepted_endpoints,4578
+swd,excepted_endpoints,4554
 swd,exceptions,16
-swd,hold_slack_ns,0.084308
+swd,hold_slack_ns,0.04643
 swd,max_delays_ns,48.68
 swd,period_ns,8.68
-swd,power_mw,20.224
-swd,setup_slack_ns,1.36493
-swd,synth_cells,30319
+swd,power_mw,20.4988
+swd,setup_slack_ns,0.880709
+swd,synth_cells,29753
 swd,tile_cycles_at_four_lanes,4168
-swd,timed_endpoints,33462
-swd,wire_length_um,3.077e+06
+swd,timed_endpoints,31454
+swd,wire_length_um,2.91224e+06
