@@ -646,7 +646,10 @@ a reason from a report, a review or a failing test.
   so that a pass's data crosses the channel from one row to the other.
 - The north region above set A takes a quarter of the area beside the macros
   (269.8 um) for the register file, the crossings, the BIST and scan
-  registers and the fit unit. The channel takes the rest (738.5 um).
+  registers and the fit unit. The channel takes the rest (738.5 um). The
+  placer spreads the fit unit over the north region and the channel, and its
+  own wires cross set A through the gap between banks 2 and 3; fenced into
+  the north region, it did not fit.
 - Macros have a 10 um halo with no rows, and the gaps between macros and at
   the row ends have no rows either, so that the north region's wires and the
   grid pass through them. Rails there would need straps of their own, whose
