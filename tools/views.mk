@@ -1,10 +1,13 @@
 # HAND-OFF VIEWS
 # Every view comes from a copy of the final layout, since the flow may rewrite it meanwhile. The
 # views take the layout as it stands and never rebuild it: make signoff comes first.
-VIEWS_DIR ?= $(BUILD)/views
+# Release 1.2 hands over the revision 2 ECO's layout; VIEWS_BUILD=build/swd gives the base's.
+VIEWS_BUILD ?= build/swd_rev2
+VIEWS_FINAL = $(VIEWS_BUILD)/final
+VIEWS_DIR ?= $(VIEWS_BUILD)/views
 VIEWS_WORK = $(VIEWS_DIR)/work
 VIEWS_THREADS ?= 3
-VIEWS_SIGNOFF ?= build/signoff/swd
+VIEWS_SIGNOFF ?= build/signoff/$(notdir $(VIEWS_BUILD))
 VIEWS_SLOW_CORNER = slow_1p08V_125C
 VIEWS_FAST_CORNER = fast_1p32V_m40C
 STA ?= sta
@@ -39,8 +42,8 @@ views: $(VIEWS_DIR)/SHA256SUMS
 	$(MAKE) --no-print-directory check-views
 
 $(VIEWS_DIR).sha: FORCE
-	@test -f $(FINAL)/swd.def -a -f $(FINAL)/swd.gds || { echo "No final layout in $(FINAL)"; exit 1; }
-	$(call stamp,$(FINAL)/swd.def $(FINAL)/swd.gds constraints/swd_func.sdc constraints/swd_shift.sdc \
+	@test -f $(VIEWS_FINAL)/swd.def -a -f $(VIEWS_FINAL)/swd.gds || { echo "No final layout in $(VIEWS_FINAL)"; exit 1; }
+	$(call stamp,$(VIEWS_FINAL)/swd.def $(VIEWS_FINAL)/swd.gds constraints/swd_func.sdc constraints/swd_shift.sdc \
 	    tools/views.tcl tools/views.mk scripts/port_timing.tcl scripts/resolve_sdc.py \
 	    $(wildcard $(VIEWS_SIGNOFF)/report.json),$(TOOL_VERSIONS) $(VIEWS_COMMIT))
 
@@ -50,11 +53,11 @@ $(VIEWS_DIR).sha: FORCE
 $(VIEWS_DIR)/SHA256SUMS: $(VIEWS_DIR).sha
 	rm -rf $(VIEWS_DIR)
 	mkdir -p $(VIEWS_WORK)
-	cp $(FINAL)/swd.def $(VIEWS_WORK)/swd.def
-	cp $(FINAL)/swd.gds $(VIEWS_DIR)/swd.gds
+	cp $(VIEWS_FINAL)/swd.def $(VIEWS_WORK)/swd.def
+	cp $(VIEWS_FINAL)/swd.gds $(VIEWS_DIR)/swd.gds
 	python3 -c 'import json, sys; inputs = json.load(open(sys.argv[1]))["inputs"]; \
 	    print("\n".join(inputs.get(name, "none") + "  " + copy for name, copy in zip(sys.argv[2::2], sys.argv[3::2])))' \
-	    $(VIEWS_SIGNOFF)/report.json $(FINAL)/swd.def $(VIEWS_WORK)/swd.def $(FINAL)/swd.gds $(VIEWS_DIR)/swd.gds \
+	    $(VIEWS_SIGNOFF)/report.json $(VIEWS_FINAL)/swd.def $(VIEWS_WORK)/swd.def $(VIEWS_FINAL)/swd.gds $(VIEWS_DIR)/swd.gds \
 	    > $(VIEWS_WORK)/signed.sha256 && sha256sum --check --strict $(VIEWS_WORK)/signed.sha256 \
 	    || { echo "The sign-off run in $(VIEWS_SIGNOFF) is not of this layout: make signoff first"; exit 1; }
 	cp $(VIEWS_SIGNOFF)/parasitics/$(VIEWS_SLOW_CORNER).spef $(VIEWS_DIR)/swd_slow.spef
@@ -63,7 +66,7 @@ $(VIEWS_DIR)/SHA256SUMS: $(VIEWS_DIR).sha
 	python3 -c "import json, sys; report = json.load(open(sys.argv[1])); print('commit: ' + sys.argv[2]); \
 	    print('sign-off verdict: ' + report['verdict']); \
 	    [print('sign-off input ' + name + ': sha256 ' + report['inputs'].get(name, 'none')) for name in sys.argv[3:]]" \
-	    $(VIEWS_SIGNOFF)/report.json "$(VIEWS_COMMIT)" $(FINAL)/swd.def $(FINAL)/swd.gds > $(VIEWS_DIR)/swd_views.txt
+	    $(VIEWS_SIGNOFF)/report.json "$(VIEWS_COMMIT)" $(VIEWS_FINAL)/swd.def $(VIEWS_FINAL)/swd.gds > $(VIEWS_DIR)/swd_views.txt
 	echo "sign-off report: sha256 $$(sha256sum < $(VIEWS_SIGNOFF)/report.json | cut -d' ' -f1)" >> $(VIEWS_DIR)/swd_views.txt
 
 # CONSTRAINTS
