@@ -5,7 +5,7 @@ BUILD ?= build/swd
 SYNTH = $(BUILD)/synth
 PLACE = $(BUILD)/place
 FINAL = $(BUILD)/final
-NUM_CORES ?= 5
+NUM_CORES ?= 8
 FLOW_CONFIG ?= flow/config.mk
 
 # SOURCES
@@ -99,14 +99,23 @@ runs/global_route_map.png: $(FINAL)/swd.def $(FINAL)/swd.gds flow/picture_spares
 	    || { tail -5 $(BUILD)/picture_map.log; exit 1; }
 
 # SIGN-OFF
-# The whole run takes long: it logs to a file, and only its last lines are printed. The
-# project's own checks follow, and both must pass.
-signoff: $(FINAL)/swd.gds
+# Both levels are built, the base and its revision 2 ECO, and signed off side by side. The runs
+# log to files and only their last lines are printed. The project's own checks of each layout
+# follow, and all four must pass.
+SIGNOFF_JOBS ?= 7
+
+signoff: $(FINAL)/swd.gds eco
 	mkdir -p build/signoff
-	signoff run -j $(NUM_CORES) signoff/swd.toml > build/signoff/swd.log 2>&1; status=$$?; \
-	    tail -5 build/signoff/swd.log; \
-	    $(MAKE) --no-print-directory own-checks; own=$$?; \
-	    test $$status -eq 0 && test $$own -eq 0
+	signoff run -j $(SIGNOFF_JOBS) signoff/swd.toml > build/signoff/swd.log 2>&1 & base=$$!; \
+	signoff run -j $(SIGNOFF_JOBS) signoff/swd_rev2.toml > build/signoff/swd_rev2.log 2>&1 & revision=$$!; \
+	wait $$base; base_status=$$?; wait $$revision; revision_status=$$?; \
+	tail -5 build/signoff/swd.log; tail -5 build/signoff/swd_rev2.log; \
+	$(MAKE) --no-print-directory own-checks > build/signoff/own_swd.log 2>&1 & base=$$!; \
+	$(MAKE) --no-print-directory own-checks-eco > build/signoff/own_swd_rev2.log 2>&1 & revision=$$!; \
+	wait $$base; own_status=$$?; wait $$revision; own_revision_status=$$?; \
+	echo "swd:"; grep -E '^(LAYOUT|CLOCK|SCAN|XCHECK|RTL|netlist|IDLE|START|OWN)' build/signoff/own_swd.log; \
+	echo "swd_rev2:"; grep -E '^(LAYOUT|CLOCK|SCAN|XCHECK|RTL|netlist|IDLE|START|OWN)' build/signoff/own_swd_rev2.log; \
+	test $$base_status -eq 0 && test $$revision_status -eq 0 && test $$own_status -eq 0 && test $$own_revision_status -eq 0
 
 # CONTINUOUS INTEGRATION
 # What CI runs after the bench, in this order.
@@ -119,8 +128,9 @@ ci:
 
 # TESTS
 # The README's test command: model cases, the bench and its mutants through the sign-off
-# command, then the flow checks above. Each step is counted, and the last line sums them up.
-TEST_STEPS = cases model function ci
+# command, then the flow checks above, and the revision 2 bench. Each step is counted, and the
+# last line sums them up.
+TEST_STEPS = cases model function ci rev2
 
 test:
 	@pass=0; fail=0; \
@@ -141,6 +151,10 @@ test-function:
 
 test-ci: ci
 
+# The revision 2 ECO's patched RTL and bench.
+test-rev2: eco-sources
+	signoff run -j $(NUM_CORES) signoff/swd_rev2.toml --only lock,design,bench --out $(BUILD)/signoff_rev2_bench
+
 include tools/own_checks.mk
 
 # POWER BY PART
@@ -159,3 +173,4 @@ power-parts:
 	join -t "$$(printf '\t')" $(OWN_POWER)/parts_busy.tsv $(OWN_POWER)/parts_idle.tsv >> $(OWN)/power_parts.tsv
 	column -t -s "$$(printf '\t')" $(OWN)/power_parts.tsv
 include tools/views.mk
+include tools/eco.mk

@@ -1,0 +1,13 @@
+import json
+import sys
+
+# PATCHED DESIGN DESCRIPTION
+# Sources and bench files point into the patched copy; data, model and documents stay where they are.
+path, copy = sys.argv[1], sys.argv[2]
+with open(path) as handle:
+    design = json.load(handle)
+design["files"] = [f"{copy}/{name}" for name in design["files"]]
+design["bench"]["files"] = [f"{copy}/{name}" for name in design["bench"]["files"]]
+with open(path, "w") as handle:
+    json.dump(design, handle, indent=2)
+    handle.write("\n")
