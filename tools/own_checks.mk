@@ -5,6 +5,8 @@ OWN ?= build/own
 OWN_DEF ?= $(BUILD)/final/swd.def
 OWN_PLACED_DEF ?= $(BUILD)/place/swd.def
 OWN_SYNTH_NETLIST ?= $(BUILD)/synth/swd.v
+OWN_TB ?= tb
+OWN_PKG ?= $(firstword $(filter rtl/swd_pkg.sv %/rtl/swd_pkg.sv,$(RTL)))
 OWN_LAYOUT = $(OWN)/layout
 OWN_NETLIST ?= $(OWN_LAYOUT)/swd.v
 OWN_THREADS ?= 2
@@ -24,7 +26,7 @@ OWN_TYPICAL_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V
 OWN_SIM = $(POPPY) sim --threads 1 --build-threads $(OWN_THREADS) -nospecify --timescale 1ns/1ps
 OWN_OPENROAD = $(OPENROAD) -no_splash -threads $(OWN_THREADS) -exit
 
-.PHONY: own-checks own-layout own-clocks own-scan own-xcheck own-power own-start
+.PHONY: own-checks own-checks-eco own-layout own-clocks own-scan own-xcheck own-power own-start
 
 # Every check runs, and the last line counts the failures.
 OWN_STEPS = layout clocks scan xcheck power start
@@ -34,6 +36,20 @@ own-checks:
 	    $(MAKE) --no-print-directory own-$$step || { failed=$$((failed + 1)); echo "OWN CHECK FAILED: $$step"; }; \
 	done; \
 	echo "OWN CHECKS: $$failed of $(words $(OWN_STEPS)) failed"; test $$failed -eq 0
+
+# OWN CHECKS OF THE ECO
+# The same checks on the revision 2 layout, with the patched RTL and bench. The ECO moves no cell,
+# so the utilization window is the base's placed design. Its folder is OWN when given on the
+# command line, else OWN_ECO. The four-state run takes the ECO layout's own netlist, since no
+# synthesis made it.
+OWN_ECO ?= $(if $(filter command line,$(origin OWN)),$(OWN),build/own_rev2)
+
+own-checks-eco:
+	@for input in $(ECO_FINAL)/swd.def $(ECO)/synth/swd.v $(ECO_SRC)/tb/swd_tb.sv $(ECO_SRC)/rtl/swd_pkg.sv; do \
+	    test -f $$input || { echo "OWN CHECKS FAIL: no $$input, the ECO is not built (make eco)"; exit 1; }; \
+	done
+	$(MAKE) --no-print-directory own-checks OWN=$(OWN_ECO) OWN_DEF=$(ECO_FINAL)/swd.def OWN_PLACED_DEF=$(PLACE)/swd.def \
+	    OWN_SYNTH_NETLIST=$(OWN_ECO)/layout/swd.v RTL="$(ECO_RTL)" OWN_TB=$(ECO_SRC)/tb
 
 # LAYOUT WITH PLAIN NAMES
 $(OWN)/layout.sha: FORCE
@@ -53,7 +69,9 @@ $(OWN_LAYOUT)/swd.v: $(OWN_LAYOUT)/swd.spef
 
 # UTILIZATION, PIN SIDES, ROUTING LAYERS
 own-layout: $(OWN_LAYOUT)/swd.spef
-	python3 scripts/layout_checks.py --placed $(OWN_PLACED_DEF) --def $(OWN_LAYOUT)/final.def --config $(FLOW_CONFIG) --work $(OWN_LAYOUT)
+	@test -n "$(OWN_PKG)" || { echo "LAYOUT CHECK FAIL: no rtl/swd_pkg.sv among the RTL files"; exit 1; }
+	python3 scripts/layout_checks.py --placed $(OWN_PLACED_DEF) --def $(OWN_LAYOUT)/final.def --config $(FLOW_CONFIG) \
+	    --package $(OWN_PKG) --work $(OWN_LAYOUT)
 
 # PORT REGISTER SKEW AND SRAM CLOCK
 # Functional ports and the SRAM clock in func, the chain ends in shift.
@@ -72,7 +90,7 @@ own-clocks: $(OWN_LAYOUT)/swd.spef
 own-scan: $(OWN_NETLIST)
 	mkdir -p $(OWN)/scan
 	python3 scripts/scan_chains.py $(OWN_NETLIST) --plusargs $(OWN)/scan/chains.args
-	$(OWN_SIM) --top scan_shift_tb $(OWN_CELL_MODELS) $(OWN_SRAM_MODELS) $(OWN_NETLIST) tb/scan_shift_tb.sv \
+	$(OWN_SIM) --top scan_shift_tb $(OWN_CELL_MODELS) $(OWN_SRAM_MODELS) $(OWN_NETLIST) $(OWN_TB)/scan_shift_tb.sv \
 	    $$(cat $(OWN)/scan/chains.args) > $(OWN)/scan/shift.log 2>&1; status=$$?; \
 	    grep -E '^chain|^SCAN SHIFT' $(OWN)/scan/shift.log || tail -5 $(OWN)/scan/shift.log; test $$status -eq 0
 
@@ -80,10 +98,10 @@ own-scan: $(OWN_NETLIST)
 # The RTL instantiates the kit's clock gate, so both runs take the kit's cell models.
 own-xcheck:
 	mkdir -p $(OWN)/xcheck
-	$(OWN_SIM) --top xcheck_tb $(OWN_CELL_MODELS) $(OWN_SRAM_MODELS) $(RTL) tb/xcheck_tb.sv > $(OWN)/xcheck/rtl.log 2>&1; status=$$?; \
+	$(OWN_SIM) --top xcheck_tb $(OWN_CELL_MODELS) $(OWN_SRAM_MODELS) $(RTL) $(OWN_TB)/xcheck_tb.sv > $(OWN)/xcheck/rtl.log 2>&1; status=$$?; \
 	    echo "RTL: $$(grep '^XCHECK' $(OWN)/xcheck/rtl.log || tail -3 $(OWN)/xcheck/rtl.log)"; test $$status -eq 0
 	@test -f $(OWN_SYNTH_NETLIST) || { echo "XCHECK FAIL: no netlist at $(OWN_SYNTH_NETLIST)"; exit 1; }
-	$(OWN_SIM) --top xcheck_tb $(OWN_CELL_MODELS) $(OWN_SRAM_MODELS) $(OWN_SYNTH_NETLIST) tb/xcheck_tb.sv > $(OWN)/xcheck/netlist.log 2>&1; status=$$?; \
+	$(OWN_SIM) --top xcheck_tb $(OWN_CELL_MODELS) $(OWN_SRAM_MODELS) $(OWN_SYNTH_NETLIST) $(OWN_TB)/xcheck_tb.sv > $(OWN)/xcheck/netlist.log 2>&1; status=$$?; \
 	    echo "netlist: $$(grep '^XCHECK' $(OWN)/xcheck/netlist.log || tail -3 $(OWN)/xcheck/netlist.log)"; test $$status -eq 0
 
 # IDLE POWER
@@ -99,14 +117,14 @@ $(OWN_POWER)/cells.v: $(OWN_TYPICAL_LIB)
 	$(YOSYS) -q -p "read_liberty -ignore_miss_func $(OWN_TYPICAL_LIB); write_verilog -noattr $@" > $(OWN_POWER)/cells.log 2>&1 \
 	    || { tail -5 $(OWN_POWER)/cells.log; exit 1; }
 
-$(OWN_GATES): $(OWN_LAYOUT)/swd.v $(OWN_POWER)/cells.v tb/swd_tb.sv tb/reset_watch.sv rtl/swd_pkg.sv scripts/activity.py
+$(OWN_GATES): $(OWN_LAYOUT)/swd.v $(OWN_POWER)/cells.v $(OWN_TB)/swd_tb.sv $(OWN_TB)/reset_watch.sv $(OWN_PKG) scripts/activity.py
 	python3 scripts/activity.py harness --out $(OWN_POWER)
 	$(VERILATOR) --binary --timing -j $(OWN_THREADS) --build-jobs $(OWN_THREADS) -O1 \
 	    -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN --timescale 1ns/1ps \
 	    --x-initial unique --x-assign unique --trace-saif --trace-underscore \
 	    --top-module activity_window -Mdir $(OWN_POWER)/obj -o swd_gates \
-	    rtl/swd_pkg.sv $(OWN_POWER)/cells.v $(OWN_POWER)/clock_gate.v $(OWN_SRAM_MODELS) $(OWN_LAYOUT)/swd.v \
-	    tb/swd_tb.sv tb/reset_watch.sv $(OWN_POWER)/activity_window.sv > $(OWN_POWER)/build.log 2>&1 \
+	    $(OWN_PKG) $(OWN_POWER)/cells.v $(OWN_POWER)/clock_gate.v $(OWN_SRAM_MODELS) $(OWN_LAYOUT)/swd.v \
+	    $(OWN_TB)/swd_tb.sv $(OWN_TB)/reset_watch.sv $(OWN_POWER)/activity_window.sv > $(OWN_POWER)/build.log 2>&1 \
 	    || { grep -m 10 '%Error' $(OWN_POWER)/build.log; exit 1; }
 
 own-power: $(OWN_GATES)
@@ -128,12 +146,12 @@ OWN_START = $(OWN)/start
 OWN_START_SEEDS ?= 1 2 3 4 5 6 7 8
 OWN_RTL_BENCH = $(OWN_START)/obj/swd_rtl
 
-$(OWN_RTL_BENCH): $(RTL) tb/swd_tb.sv scripts/activity.py
+$(OWN_RTL_BENCH): $(RTL) $(OWN_TB)/swd_tb.sv scripts/activity.py
 	python3 scripts/activity.py harness --out $(OWN_START)
 	$(VERILATOR) --binary --timing -j $(OWN_THREADS) --build-jobs $(OWN_THREADS) -O1 \
 	    -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN --timescale 1ns/1ps \
 	    --x-initial unique --x-assign unique --top-module swd_tb -Mdir $(OWN_START)/obj -o swd_rtl \
-	    $(OWN_START)/clock_gate.v $(OWN_START)/tie_cells.v $(OWN_SRAM_MODELS) $(RTL) tb/swd_tb.sv > $(OWN_START)/build.log 2>&1 \
+	    $(OWN_START)/clock_gate.v $(OWN_START)/tie_cells.v $(OWN_SRAM_MODELS) $(RTL) $(OWN_TB)/swd_tb.sv > $(OWN_START)/build.log 2>&1 \
 	    || { grep -m 10 '%Error' $(OWN_START)/build.log; exit 1; }
 
 own-start: $(OWN_RTL_BENCH) $(OWN_GATES)
