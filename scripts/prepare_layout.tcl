@@ -64,11 +64,18 @@ if {![file exists $out/swd.spef]} {
     exit 1
 }
 
-# Tie cells drive constant nets that may have no wire, and spare cells' outputs are open, so only
-# other drivers count.
+# Tie cells drive constant nets that may have no wire, and free spare cells' outputs are open, so
+# only other drivers count. A spare that an ECO has wired to loads counts like any other driver.
 read_spef $out/swd.spef
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
-set missing [lsearch -all -inline -regexp [split $annotation \n] {^\s+(?!spare_[0-9]+_[0-9]+_)\S+/(?!L_LO$|L_HI$)\S+$}]
+set missing {}
+foreach line [lsearch -all -inline -regexp [split $annotation \n] {^\s+\S+/(?!L_LO$|L_HI$)\S+$}] {
+    set pin [get_pins -quiet [string trim $line]]
+    if {[regexp {^\s+spare_[0-9]+_[0-9]+_} $line] && ($pin eq "" || [llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == input"]] == 0)} {
+        continue
+    }
+    lappend missing $line
+}
 if {![string match "*unannotated drivers*" $annotation]} {
     puts "PREPARE FAIL: no parasitic annotation report"
     exit 1
