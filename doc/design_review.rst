@@ -318,3 +318,94 @@ its own under the free tap of ``clk_core``.
      - the specification, the interface and the integration notes give the
        new pins, chains and stages.
      - ``scripts/pin_table.py`` on the release layout, ``make own-scan``
+
+Release 1.2 metal-only ECO
+--------------------------
+
+Release 1.1's RTL was read against the interface, and the patch and its gate
+mapping onto the spares were then reviewed before the ECO script was written.
+DR-29 to DR-31 are the faults of 1.1; DR-32 to DR-34 came from the review of
+the patch; DR-35 was found when the ECO was routed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-29
+     - A fit record waits at the result port with ``res_ready`` low: the fit
+       unit's busy (``state != IDLE || rec_valid``) falls once its last word
+       is handed over, so STATUS reads ``fit_busy`` = 0 while words sit in the
+       output and skid registers, and ``PUSHES`` has not counted the record.
+       The cycle after the last word's handshake shows the same, because
+       ``PUSHES`` counts one cycle later.
+     - serious
+     - ``fit_busy`` of the status word also holds while a fit word is in the
+       output or skid register and in the cycle of ``fit_record_sent``
+       (``swd_results.fit_record_held``). In metal: an a21oi, two nand2 and
+       a mux2 of cluster ``spare_2_8`` ahead of the buffer that feeds the
+       status crossing's transfer register and its change detection.
+     - ``test=status``, which fails on 1.1's RTL and netlist; ``equiv`` and
+       ``rtl`` of ``swd_rev2``
+   * - DR-30
+     - After both resets ``cfg_pending`` clears from the two-flop
+       synchronizer of ``cfg_valid`` while ``core_configured`` arrives later
+       through the status crossing, so STATUS reads 0x0000_0000 for several
+       ``clk_reg`` cycles instead of 0x0000_0001, then 0x0000_0010.
+     - serious
+     - ``!snapshot_configured`` also holds ``cfg_pending``. In metal: a mux2
+       of cluster ``spare_4_2`` on the config-busy input of the o21ai that
+       forms STATUS bit 0. The interface states the synchronizer lag after
+       ``rst_core_n`` asserts, during which the old values still read.
+     - ``test=status``, which fails on 1.1's RTL and netlist
+   * - DR-31
+     - The interface says that no first beat of a new tile is taken once
+       ``bist_en`` is seen, but a ``trk_tile_start`` beat inside a tile that
+       is loading drops the partial tile and opens a new one, which is then
+       finished before entry.
+     - minor
+     - the interface is corrected to what the RTL does; no RTL change.
+     - ``test=bist``
+   * - DR-32
+     - Both benches and the register unit bench expect ``ID`` 0x5357_0101, so
+       every run that reads ``ID`` fails on the patched RTL.
+     - serious
+     - the bench patch expects 0x5357_0201 from the interface.
+     - ``test=registers``, ``test=reset_reg``, ``make own-xcheck``
+   * - DR-33
+     - ``rst_core_n`` alone while a configuration transfer is in flight: the
+       transfer can end while the status snapshot still holds the word from
+       before the reset (``core_configured`` = 1), so ``cfg_pending`` falls
+       for one ``clk_reg`` cycle and rises again when the core's first word
+       after the reset arrives (seen in 3 of 1,200 trials with a synchronizer
+       model that resolves one cycle late). STATUS never reads 0x0 in this
+       case.
+     - minor
+     - none in metal: a full fix needs a ``clk_reg`` flag set by the reset and
+       cleared by the next status word, a spare flop on a clock leaf. The
+       interface says that after a core reset ``cfg_pending`` may fall once
+       before the status shows the reset, and that a read sampled 500 ns or
+       more after the reset gives the settled value.
+     - listed open
+   * - DR-34
+     - The interface said ``cfg_pending`` holds until the core holds the write;
+       with the fix it also holds until the status crossing has delivered
+       ``core_configured``, up to one status transfer (about 450 ns) later.
+     - minor
+     - the interface gives both conditions.
+     - ``test=status``
+   * - DR-35
+     - The revision pairs were meant to change on Metal1, Metal2 and Via1
+       alone, but the layout reserves no track for it: a Metal2 wire of
+       another net runs between the output pins of both pairs that revision 2
+       moves (x = 405.12 um at bit 0, 535.2 um at bit 1), and Metal1 inside
+       the cells is blocked.
+     - minor
+     - revision 2 moves the two nets with Metal2 and Metal3 (Via1 and Via2)
+       within about 4 um of each pair. A later base layout keeps a Metal2
+       track free between the pins of every pair.
+     - ``frozen`` of ``swd_rev2`` (the two revision nets under ``except``)

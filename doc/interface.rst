@@ -401,8 +401,9 @@ is answered two cycles later than usual.
      - 31:0 fit records since core reset, modulo 2^32
      - 0
 
-The metal revision in ``ID[11:8]`` is 0x1 in release 1.1 and changes only
-with a metal-only revision of the layout (release 1.0 read 0x5357_0001).
+The metal revision in ``ID[11:8]`` changes only with a metal-only revision of
+the layout: release 1.2 reads 0x5357_0201, release 1.1 read 0x5357_0101 and
+release 1.0 read 0x5357_0001.
 Other addresses read 0 and ignore writes; writes to read-only registers are
 ignored. A write to ``BAND`` is rejected unless 1 <= ``band_lo`` <= ``band_hi``
 <= 31 and ``band_hi - band_lo`` <= 23. A write to ``WAVENUMBER`` is rejected
@@ -412,12 +413,27 @@ accepted write to either register clears it. Unused bits read 0.
 
 ``core_busy`` is 1 while any tile is in the core: loading, in its passes,
 waiting for or in its search, or while its record is not yet taken by the bus.
-``fit_busy`` is 1 while a fit runs or its record waits. The status registers
-show the core's values through the status crossing. Each read returns one
-coherent snapshot of all of them, taken by the core in a single cycle, and a
-read whose request is sampled 500 ns or more after a change in the core
-returns that change or a later one. ``cfg_pending`` is set from a write to a configuration
-register (or a reset of either domain) until the core holds that write.
+``fit_busy`` is 1 while a fit runs or its record waits: from the end of the
+push until the cycle in which ``PUSHES`` counts the record, including every
+cycle in which a word of the record waits at the result port. A snapshot with
+``fit_busy`` at 0 therefore always holds the record's count in ``PUSHES``. The
+status registers show the core's values through the status crossing. Each
+read returns one coherent snapshot of all of them, taken by the core in a
+single cycle, and a read whose request is sampled 500 ns or more after a change
+in the core returns that change or a later one.
+
+``cfg_pending`` is set from a write to a configuration register (or a reset of
+either domain) until the core holds that write and the status crossing has
+delivered ``core_configured``, so STATUS never reads 0x0000_0000 between a
+reset and the configured state. After ``rst_core_n`` asserts alone,
+``cfg_pending`` rises within three ``clk_reg`` cycles (the two-flop
+synchronizer of the core's configured level); until then, and for the other
+status bits and registers until the core sends its first snapshot after the
+reset, the values from before the reset still read. A core reset while a
+configuration transfer is in flight can let ``cfg_pending`` fall for one
+``clk_reg`` cycle on the old snapshot and rise again when the core's first
+snapshot after the reset arrives; a read sampled 500 ns or more after the
+reset gives the settled value.
 
 SRAM BIST port
 --------------

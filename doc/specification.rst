@@ -766,5 +766,9 @@ cells are kept by synthesis and by every layout step (``dont_touch`` from the
 start of the floorplan), and the read logic takes the tie cell's net as an
 input, so the value is not folded into the logic. A revision change cuts the
 bit's net from the output pin of one cell and joins it to the output pin of
-its neighbour: the only shapes that change are the net's Metal1 and Metal2
-wires and its Via1 over the pair. In this release the field reads 0x1.
+its neighbour. The change is meant to touch only the net's Metal1 and Metal2
+wires and its Via1 over the pair, but the layout reserves no track for it: in
+the routed base a Metal2 wire of another net runs between the two output pins
+of both pairs that revision 2 moves, so their nets were rerouted on Metal2 and
+Metal3 over the pair (Via1 and Via2). The field read 0x1 in release 1.1 and
+reads 0x2 in release 1.2.

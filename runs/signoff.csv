@@ -21,3 +21,25 @@ swd,synth_cells,29753
 swd,tile_cycles_at_four_lanes,4168
 swd,timed_endpoints,31454
 swd,wire_length_um,2.91224e+06
+swd_rev2,bench_bank_stalls,0
+swd_rev2,bench_busy_end_ns,378565
+swd_rev2,bench_busy_start_ns,190036
+swd_rev2,bench_fit_cycles,14567
+swd_rev2,bench_idle_end_ns,720113
+swd_rev2,bench_idle_start_ns,700113
+swd_rev2,bench_lanes,2
+swd_rev2,bench_tile_cycles,7240
+swd_rev2,cell_area_um2,720413
+swd_rev2,core_area_um2,2.33415e+06
+swd_rev2,die_area_um2,2.81117e+06
+swd_rev2,excepted_endpoints,4554
+swd_rev2,exceptions,16
+swd_rev2,hold_slack_ns,0.046545
+swd_rev2,max_delays_ns,48.68
+swd_rev2,period_ns,8.68
+swd_rev2,power_mw,20.5051
+swd_rev2,setup_slack_ns,0.880706
+swd_rev2,synth_cells,29575
+swd_rev2,tile_cycles_at_four_lanes,4168
+swd_rev2,timed_endpoints,31454
+swd_rev2,wire_length_um,2.91336e+06
