@@ -1,6 +1,6 @@
 diff -ru a/rtl/swd.sv b/rtl/swd.sv
---- a/rtl/swd.sv	2026-12-23 15:25:43.567416435 +0000
-+++ b/rtl/swd.sv	2026-12-23 15:25:43.753104424 +0000
+--- a/rtl/swd.sv
++++ b/rtl/swd.sv
 @@ -149,6 +149,7 @@
    logic        fit_busy;
    logic        tile_record_sent;
@@ -28,8 +28,8 @@ diff -ru a/rtl/swd.sv b/rtl/swd.sv
  
  endmodule
 diff -ru a/rtl/swd_ctrl.sv b/rtl/swd_ctrl.sv
---- a/rtl/swd_ctrl.sv	2026-12-23 15:25:43.568027918 +0000
-+++ b/rtl/swd_ctrl.sv	2026-12-23 15:25:43.753613350 +0000
+--- a/rtl/swd_ctrl.sv
++++ b/rtl/swd_ctrl.sv
 @@ -48,6 +48,7 @@
    input  logic        fit_busy,
    input  logic        tile_record_sent,
@@ -48,8 +48,8 @@ diff -ru a/rtl/swd_ctrl.sv b/rtl/swd_ctrl.sv
      status.tiles = tiles;
      status.frame_errors = frame_errors;
 diff -ru a/rtl/swd_pkg.sv b/rtl/swd_pkg.sv
---- a/rtl/swd_pkg.sv	2026-12-23 15:25:43.568828983 +0000
-+++ b/rtl/swd_pkg.sv	2026-12-23 15:25:43.748112994 +0000
+--- a/rtl/swd_pkg.sv
++++ b/rtl/swd_pkg.sv
 @@ -30,7 +30,7 @@
    localparam logic [7:0] ADDR_FRAME_ERRORS = 8'h0b;
    localparam logic [7:0] ADDR_PUSHES = 8'h0c;
@@ -60,8 +60,8 @@ diff -ru a/rtl/swd_pkg.sv b/rtl/swd_pkg.sv
    // RECORD TYPES
    localparam logic [1:0] RECORD_TILE = 2'd0;
 diff -ru a/rtl/swd_regs.sv b/rtl/swd_regs.sv
---- a/rtl/swd_regs.sv	2026-12-23 15:25:43.568917646 +0000
-+++ b/rtl/swd_regs.sv	2026-12-23 15:25:43.755709609 +0000
+--- a/rtl/swd_regs.sv
++++ b/rtl/swd_regs.sv
 @@ -91,12 +91,15 @@
    logic     config_taken;
    logic     core_configured_seen;
@@ -88,8 +88,8 @@ diff -ru a/rtl/swd_regs.sv b/rtl/swd_regs.sv
    // The status word is sent only when it has changed, so the crossing rests while the core idles.
    swd_handshake #(
 diff -ru a/rtl/swd_results.sv b/rtl/swd_results.sv
---- a/rtl/swd_results.sv	2026-12-23 15:25:43.569070937 +0000
-+++ b/rtl/swd_results.sv	2026-12-23 15:25:43.751796213 +0000
+--- a/rtl/swd_results.sv
++++ b/rtl/swd_results.sv
 @@ -14,7 +14,8 @@
    output logic [31:0] res_data,
    input  logic        res_ready,
