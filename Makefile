@@ -72,7 +72,7 @@ $(BUILD)/early.passed: $(BUILD)/early.sha
 check-floorplan: $(PLACE)/swd.def
 	python3 flow/check_floorplan.py --def $(PLACE)/swd.def --config flow/config.mk
 
-picture: runs/swd_placed.png runs/swd_layout.png runs/swd_spares.png
+picture: runs/swd_placed.png runs/swd_layout.png runs/swd_spares.png runs/swd_rev2_eco.png
 
 runs/swd_placed.png: $(PLACE)/swd.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACE)/swd.def PICTURE_PNG=$@ \
@@ -88,6 +88,13 @@ runs/swd_spares.png: $(FINAL)/swd.def $(FINAL)/swd.gds flow/picture_spares.py
 	klayout -zz -r flow/picture_spares.py -rd gds=$(FINAL)/swd.gds -rd def=$(FINAL)/swd.def \
 	    -rd lef=$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef -rd png=$@ > $(BUILD)/picture_spares.log 2>&1 \
 	    || { tail -5 $(BUILD)/picture_spares.log; exit 1; }
+
+# The revision 2 ECO: the spare gates that it uses and the wires of the nets that it changed.
+runs/swd_rev2_eco.png: build/swd_rev2/final/swd.def build/swd_rev2/final/swd.gds build/swd_rev2/final/eco_mapping.rpt scripts/picture_eco.py
+	klayout -zz -r scripts/picture_eco.py -rd gds=build/swd_rev2/final/swd.gds -rd def=build/swd_rev2/final/swd.def \
+	    -rd report=build/swd_rev2/final/eco_mapping.rpt -rd png=$@ > $(BUILD)/picture_eco.log 2>&1 \
+	    || { tail -5 $(BUILD)/picture_eco.log; exit 1; }
+	tail -1 $(BUILD)/picture_eco.log
 
 # The gcells that the flow's last global route left over the adjusted capacity, marked on the final
 # layout around the area given (x0,y0,x1,y1 in um).

@@ -25,9 +25,15 @@ The first form of the stage, on a gate of its own under the free tap, was
 balanced with the other free registers, and the flow's lead script put a
 buffer and two or three delay cells above each stage, outside the banks. In a
 bank's wrapper on that bank's clock, the stage needs none. The lead script's
-rounds add cells between each bank's gate and its registers' branch only, and
-the final layout holds six of them, two each in banks 0, 4 and 5; we did not
-trace why the other ten of the sixteen that the rounds report are gone.
+rounds add cells between each bank's gate and its registers' branch only, two
+in each bank (eight a round over two rounds). The final layout holds all
+sixteen. A first count found six, two each in banks 0, 4 and 5, because it
+matched only top-level instance names: the cells of banks 1, 2, 3, 6 and 7 are
+named under their bank's hierarchy (``g_bank[2].u_bank/sram_lead13741`` and so
+on; bank 1's under ``g_bank[1].u_bank/g_stage.u_bist_stage``). A count of every
+stage's database from the clock tree to the final one gives sixteen
+``sg13g2_dlygate4sd1_1`` lead cells, ``dont_touch``, with the same names and
+places throughout; the ECO round of the fill stage did not run.
 
 .. code-block:: text
 
