@@ -54,7 +54,22 @@ Faults and tests
      - none; the interface now says what the RTL does
      - ``test=bist``, new case
 
-RESULTS_OF_THE_BENCH_ON_1.1
+The patched bench's ``test=status`` run fails on 1.1's RTL and on 1.1's final
+netlist (four of its five cases: STATUS reads 0x0000_0000 after both resets,
+after ``rst_core_n`` alone and after both with a late release, and
+``fit_busy`` reads 0 in 24 of 37 reads while a fit word waits), and passes on
+the patched RTL, the resynthesized netlist and the ECO layout's netlist. The
+lines are in ``release_1.2.rst``. On 1.1's RTL the patched bench also fails
+``registers``, ``reset_reg``, ``reset_core`` and ``reset_both`` on ``ID``
+(0x5357_0101 read, 0x5357_0201 expected), and passes the other seven runs. The
+new BIST case gives, on the patched RTL as on 1.1's: the tile start offered inside the loading tile after
+``bist_en`` is taken, the partial tile is dropped with one framing error, and
+the new tile is taken to its end and sends its record before entry. It takes
+the dropped tile's number, stays in its push and keeps the configuration of
+that push's first beat, although a new ``VSCALE`` had landed before the
+restart. The patched bench passes all twelve runs (``bench`` 16 of 16 items),
+and coverage and mutants are those of 1.1 (96.3% of lines, 92.6% of branches,
+28 of 30 and 17 of 20 mutants caught).
 
 Gate mapping
 ------------
