@@ -34,6 +34,10 @@ release 1.1 and the ECO's from a development run of the same sources.
      - ``make views``
      - 5 min 30 s
 
+Release 1.2 is commit 9c9401a. Commits 19e94bc to 9c9401a changed only
+documents, records, the committed picture and the picture's script and target,
+which no stage reads.
+
 Sign-off
 --------
 
