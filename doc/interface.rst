@@ -247,8 +247,11 @@ while the six passes of a tile run. While a spectrum waits for or is in its
 search, the next tile loads into the other set; ``trk_ready`` then falls once
 that tile is loaded, until the search has released the set that its first
 pass writes. Once ``bist_en`` is
-seen, no first beat of a new tile is taken until BIST has ended. A tile whose
-first beat was taken is always taken to its end, BIST or not.
+seen, no tile opens outside a tile until BIST has ended. A tile start inside a
+loading tile is still taken: it drops the partial tile (one framing error) and
+opens a new tile in the same push, with the number and the configuration of the
+dropped one, which is taken to its end and sends its record before entry. A
+tile whose first beat was taken is always taken to its end, BIST or not.
 
 Results
 -------
@@ -379,7 +382,8 @@ is answered two cycles later than usual.
      - 0 ``cfg_pending``, 1 ``core_busy``, 2 ``bist_active``, 3 ``fit_busy``,
        4 ``core_configured``, 5 ``write_rejected``
      - 0x0000_0001, then 0x0000_0010 once the reset values have reached the
-       core
+       core; after ``rst_reg_n`` alone 0x0000_0011 can read between them
+       while the reset values are on their way
    * - 0x09
      - ``SATURATIONS``
      - R

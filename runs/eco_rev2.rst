@@ -219,6 +219,14 @@ What failed on the way
 Not checked
 -----------
 
+- Mutants of the new RTL lines drawn by hand: with the skid-register term of
+  ``fit_record_held`` removed, the landed ``test=status`` still passes, and the
+  one-cycle ``fit_record_sent`` term is caught only when a read lands in a
+  window of about 300 to 450 ns. A sub-case that holds a fit record behind a
+  tile record catches the first; it was written after this release's sign-off
+  run and is not in ``eco/tb.patch``, so it stands as a listed weakness. No
+  mutant of sign-off's draw fell on the new lines.
+
 - No capture test set exists for the block (ATPG was not run for 1.1
   either); the changed cones would need new patterns.
 - DR-33 is open: after ``rst_core_n`` alone with a configuration transfer in
