@@ -7,6 +7,7 @@ OWN_PLACED_DEF ?= $(BUILD)/place/swd.def
 OWN_SYNTH_NETLIST ?= $(BUILD)/synth/swd.v
 OWN_TB ?= tb
 OWN_PKG ?= $(firstword $(filter rtl/swd_pkg.sv %/rtl/swd_pkg.sv,$(RTL)))
+OWN_CONFIG ?= $(FLOW_CONFIG)
 OWN_LAYOUT = $(OWN)/layout
 OWN_NETLIST ?= $(OWN_LAYOUT)/swd.v
 OWN_THREADS ?= 2
@@ -26,7 +27,7 @@ OWN_TYPICAL_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V
 OWN_SIM = $(POPPY) sim --threads 1 --build-threads $(OWN_THREADS) -nospecify --timescale 1ns/1ps
 OWN_OPENROAD = $(OPENROAD) -no_splash -threads $(OWN_THREADS) -exit
 
-.PHONY: own-checks own-checks-eco own-layout own-clocks own-scan own-xcheck own-power own-start
+.PHONY: own-checks own-checks-eco own-checks-x4 own-layout own-clocks own-scan own-xcheck own-power own-start
 
 # Every check runs, and the last line counts the failures.
 OWN_STEPS = layout clocks scan xcheck power start
@@ -51,6 +52,18 @@ own-checks-eco:
 	$(MAKE) --no-print-directory own-checks OWN=$(OWN_ECO) OWN_DEF=$(ECO_FINAL)/swd.def OWN_PLACED_DEF=$(PLACE)/swd.def \
 	    OWN_SYNTH_NETLIST=$(OWN_ECO)/layout/swd.v RTL="$(ECO_RTL)" OWN_TB=$(ECO_SRC)/tb
 
+# OWN CHECKS OF THE FOUR-LANE DERIVATIVE
+# The same checks on the derivative's layout, with its patched RTL and bench and its merged flow
+# settings. Its folder is OWN when given on the command line, else OWN_X4.
+OWN_X4 ?= $(if $(filter command line,$(origin OWN)),$(OWN),build/own_x4)
+
+own-checks-x4:
+	@for input in $(X4)/final/swd.def $(X4)/place/swd.def $(X4)/synth/swd.v $(X4_SRC)/tb/swd_tb.sv $(X4)/flow_config.mk; do \
+	    test -f $$input || { echo "OWN CHECKS FAIL: no $$input, the derivative is not built (make x4-layout)"; exit 1; }; \
+	done
+	$(MAKE) --no-print-directory own-checks BUILD=$(X4) OWN=$(OWN_X4) RTL="$(X4_RTL)" OWN_TB=$(X4_SRC)/tb \
+	    FLOW_CONFIG=x4/config.mk OWN_CONFIG=$(X4)/flow_config.mk
+
 # LAYOUT WITH PLAIN NAMES
 $(OWN)/layout.sha: FORCE
 	@test -f $(OWN_DEF) || { echo "OWN CHECK FAIL: no layout at $(OWN_DEF)"; exit 1; }
@@ -70,7 +83,7 @@ $(OWN_LAYOUT)/swd.v: $(OWN_LAYOUT)/swd.spef
 # UTILIZATION, PIN SIDES, ROUTING LAYERS
 own-layout: $(OWN_LAYOUT)/swd.spef
 	@test -n "$(OWN_PKG)" || { echo "LAYOUT CHECK FAIL: no rtl/swd_pkg.sv among the RTL files"; exit 1; }
-	python3 scripts/layout_checks.py --placed $(OWN_PLACED_DEF) --def $(OWN_LAYOUT)/final.def --config $(FLOW_CONFIG) \
+	python3 scripts/layout_checks.py --placed $(OWN_PLACED_DEF) --def $(OWN_LAYOUT)/final.def --config $(OWN_CONFIG) \
 	    --package $(OWN_PKG) --work $(OWN_LAYOUT)
 
 # PORT REGISTER SKEW AND SRAM CLOCK

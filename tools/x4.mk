@@ -1,0 +1,58 @@
+# FOUR-LANE DERIVATIVE swd_x4
+# The derivative's sources are the frozen RTL and bench with the revision 2 patches and the
+# derivative's own applied to a copy. Its synthesis, layout and checks are the block's rules,
+# made in a build folder of its own with the derivative's flow settings and sign-off level.
+X4 = build/swd_x4
+X4_SRC = $(X4)/src
+X4_PATCHES = eco/rtl.patch eco/tb.patch x4/rtl.patch x4/tb.patch
+X4_RTL = $(addprefix $(X4_SRC)/,$(RTL))
+X4_SCRIPTS = flow/config.mk $(sort $(wildcard x4/*.tcl))
+X4_MAKE = $(MAKE) --no-print-directory BUILD=$(X4) RTL="$(X4_RTL)" FLOW_CONFIG=x4/config.mk \
+    FLOW_SCRIPTS="$(X4_SCRIPTS)" SIGNOFF_CONFIG=signoff/swd_x4.toml \
+    FLOOR_CONFIG=$(X4)/flow_config.mk FLOOR_PACKAGE=$(X4_SRC)/rtl/swd_pkg.sv
+
+.PHONY: x4-sources x4-synth x4-place x4-layout x4-equivalence x4-early x4-check-floorplan x4-ci
+
+x4-sources: $(X4_SRC)/design.json $(X4)/flow_config.mk
+
+$(X4)/sources.sha: FORCE
+	$(call stamp,$(X4_PATCHES) design.json $(RTL) $(wildcard tb/*.sv tb/unit/*.sv) scripts/eco_sources.py,)
+
+$(X4_SRC)/design.json: $(X4)/sources.sha
+	rm -rf $(X4_SRC)
+	mkdir -p $(X4_SRC)
+	cp -r rtl tb design.json $(X4_SRC)/
+	for patch in $(X4_PATCHES); do patch -p1 -s -d $(X4_SRC) < $$patch || exit 1; done
+	python3 scripts/eco_sources.py $(X4_SRC)/design.json $(X4_SRC) x4/config.mk
+
+# The floorplan check reads one file of settings: the block's, then the derivative's over them.
+$(X4)/flow_config.mk: flow/config.mk x4/config.mk
+	mkdir -p $(@D)
+	cat flow/config.mk x4/config.mk > $@
+
+x4-synth: x4-sources
+	$(X4_MAKE) synth
+
+x4-place: x4-sources
+	$(X4_MAKE) place
+
+x4-layout: x4-sources
+	$(X4_MAKE) layout
+
+x4-equivalence: x4-sources
+	$(X4_MAKE) equivalence
+
+x4-early: x4-sources
+	$(X4_MAKE) early
+
+x4-check-floorplan: x4-sources
+	$(X4_MAKE) check-floorplan
+
+# What CI runs of the derivative: its flow through global placement with the equivalence proof,
+# the early sign-off and the floorplan check.
+x4-ci: x4-sources
+	$(X4_MAKE) synth
+	$(X4_MAKE) place
+	$(X4_MAKE) equivalence
+	$(X4_MAKE) early
+	$(X4_MAKE) check-floorplan
