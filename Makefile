@@ -7,6 +7,12 @@ PLACE = $(BUILD)/place
 FINAL = $(BUILD)/final
 NUM_CORES ?= 8
 FLOW_CONFIG ?= flow/config.mk
+# A derivative's build names its own sign-off configuration, the flow settings that its
+# configuration includes, and the merged settings and package that the floorplan check reads.
+SIGNOFF_CONFIG ?= signoff/swd.toml
+FLOW_SCRIPTS ?=
+FLOOR_CONFIG ?= $(FLOW_CONFIG)
+FLOOR_PACKAGE ?= rtl/swd_pkg.sv
 
 # SOURCES
 # The RTL list is the design description's, with the package first.
@@ -37,13 +43,13 @@ $(SYNTH)/inputs.sha: FORCE
 	$(call stamp,$(RTL) constraints/swd_func.sdc tools/synth.tcl tools/tools.mk,$(TOOL_VERSIONS) $(UNITS))
 
 $(PLACE)/inputs.sha: $(SYNTH)/swd.v FORCE
-	$(call stamp,$(SYNTH)/swd.v $(SYNTH)/swd_flow.sdc $(FLOW_CONFIG) $(PLACE_SCRIPTS) tools/tools.mk,$(TOOL_VERSIONS))
+	$(call stamp,$(SYNTH)/swd.v $(SYNTH)/swd_flow.sdc $(FLOW_CONFIG) $(PLACE_SCRIPTS) $(FLOW_SCRIPTS) tools/tools.mk,$(TOOL_VERSIONS))
 
 $(BUILD)/layout.sha: $(PLACE)/swd.def FORCE
-	$(call stamp,$(PLACE)/swd.def $(FLOW_CONFIG) $(LAYOUT_SCRIPTS) tools/tools.mk,$(TOOL_VERSIONS))
+	$(call stamp,$(PLACE)/swd.def $(FLOW_CONFIG) $(LAYOUT_SCRIPTS) $(FLOW_SCRIPTS) tools/tools.mk,$(TOOL_VERSIONS))
 
 $(BUILD)/early.sha: $(PLACE)/swd.def FORCE
-	$(call stamp,$(PLACE)/swd.def constraints/swd_func.sdc constraints/swd_shift.sdc signoff/swd.toml $(wildcard design.json),)
+	$(call stamp,$(PLACE)/swd.def constraints/swd_func.sdc constraints/swd_shift.sdc $(SIGNOFF_CONFIG) $(wildcard design.json),)
 
 # CONSTRAINTS FOR THE FLOW
 # The flow times scan_en and test_mode free, so that shift paths get their hold repair. Sign-off
@@ -65,12 +71,12 @@ early: $(BUILD)/early.passed
 
 $(BUILD)/early.passed: $(BUILD)/early.sha
 	rm -f $@
-	signoff run -j $(NUM_CORES) signoff/swd.toml --early $(PLACE)/swd.def > $(BUILD)/early.log 2>&1; status=$$?; \
+	signoff run -j $(NUM_CORES) $(SIGNOFF_CONFIG) --early $(PLACE)/swd.def --out $(BUILD)/signoff_early > $(BUILD)/early.log 2>&1; status=$$?; \
 	    tail -3 $(BUILD)/early.log; test $$status -eq 0
 	touch $@
 
 check-floorplan: $(PLACE)/swd.def
-	python3 flow/check_floorplan.py --def $(PLACE)/swd.def --config flow/config.mk
+	python3 flow/check_floorplan.py --def $(PLACE)/swd.def --config $(FLOOR_CONFIG) --package $(FLOOR_PACKAGE)
 
 picture: runs/swd_placed.png runs/swd_layout.png runs/swd_spares.png runs/swd_rev2_eco.png
 
@@ -106,23 +112,26 @@ runs/global_route_map.png: $(FINAL)/swd.def $(FINAL)/swd.gds flow/picture_spares
 	    || { tail -5 $(BUILD)/picture_map.log; exit 1; }
 
 # SIGN-OFF
-# Both levels are built, the base and its revision 2 ECO, and signed off side by side. The runs
-# log to files and only their last lines are printed. The project's own checks of each layout
-# follow, and all four must pass.
-SIGNOFF_JOBS ?= 7
+# The three levels are built, the base, its revision 2 ECO and the four-lane derivative, and
+# signed off side by side. The runs log to files and only their last lines are printed. The
+# project's own checks of each layout follow, and all six must pass.
+SIGNOFF_JOBS ?= 5
+SIGNOFF_LEVELS = swd swd_rev2 swd_x4
+OWN_CHECK_TARGETS = swd:own-checks swd_rev2:own-checks-eco swd_x4:own-checks-x4
 
-signoff: $(FINAL)/swd.gds eco
+signoff: $(FINAL)/swd.gds eco x4-layout
 	mkdir -p build/signoff
-	signoff run -j $(SIGNOFF_JOBS) signoff/swd.toml > build/signoff/swd.log 2>&1 & base=$$!; \
-	signoff run -j $(SIGNOFF_JOBS) signoff/swd_rev2.toml > build/signoff/swd_rev2.log 2>&1 & revision=$$!; \
-	wait $$base; base_status=$$?; wait $$revision; revision_status=$$?; \
-	tail -5 build/signoff/swd.log; tail -5 build/signoff/swd_rev2.log; \
-	$(MAKE) --no-print-directory own-checks > build/signoff/own_swd.log 2>&1 & base=$$!; \
-	$(MAKE) --no-print-directory own-checks-eco > build/signoff/own_swd_rev2.log 2>&1 & revision=$$!; \
-	wait $$base; own_status=$$?; wait $$revision; own_revision_status=$$?; \
-	echo "swd:"; grep -E '^(LAYOUT|CLOCK|SCAN|XCHECK|RTL|netlist|IDLE|START|OWN)' build/signoff/own_swd.log; \
-	echo "swd_rev2:"; grep -E '^(LAYOUT|CLOCK|SCAN|XCHECK|RTL|netlist|IDLE|START|OWN)' build/signoff/own_swd_rev2.log; \
-	test $$base_status -eq 0 && test $$revision_status -eq 0 && test $$own_status -eq 0 && test $$own_revision_status -eq 0
+	@pids=""; for level in $(SIGNOFF_LEVELS); do \
+	    signoff run -j $(SIGNOFF_JOBS) signoff/$$level.toml > build/signoff/$$level.log 2>&1 & pids="$$pids $$!"; \
+	done; failed=0; for pid in $$pids; do wait $$pid || failed=$$((failed + 1)); done; \
+	for level in $(SIGNOFF_LEVELS); do tail -5 build/signoff/$$level.log; done; \
+	pids=""; for pair in $(OWN_CHECK_TARGETS); do \
+	    $(MAKE) --no-print-directory $${pair#*:} > build/signoff/own_$${pair%%:*}.log 2>&1 & pids="$$pids $$!"; \
+	done; for pid in $$pids; do wait $$pid || failed=$$((failed + 1)); done; \
+	for level in $(SIGNOFF_LEVELS); do \
+	    echo "$$level:"; grep -E '^(spares|LAYOUT|CLOCK|SCAN|XCHECK|RTL|netlist|IDLE|START|OWN)' build/signoff/own_$$level.log; \
+	done; \
+	echo "SIGNOFF TARGET: $$failed of 6 runs failed"; test $$failed -eq 0
 
 # CONTINUOUS INTEGRATION
 # What CI runs after the bench, in this order.
@@ -137,7 +146,7 @@ ci:
 # The README's test command: model cases, the bench and its mutants through the sign-off
 # command, then the flow checks above, and the revision 2 bench. Each step is counted, and the
 # last line sums them up.
-TEST_STEPS = cases model function ci rev2
+TEST_STEPS = cases model function ci rev2 x4
 
 test:
 	@pass=0; fail=0; \
@@ -158,9 +167,19 @@ test-function:
 
 test-ci: ci
 
-# The revision 2 ECO's patched RTL and bench.
+# The revision 2 ECO's patched RTL and bench, and its constraints against its synthesized netlist
+# (CI does not build the ECO's layout).
 test-rev2: eco-sources
 	signoff run -j $(NUM_CORES) signoff/swd_rev2.toml --only lock,design,bench --out $(BUILD)/signoff_rev2_bench
+	$(MAKE) --no-print-directory eco-synth
+	signoff run -j $(NUM_CORES) signoff/swd_rev2.toml --early build/swd_rev2/synth/swd.v --out build/swd_rev2/signoff_early \
+	    > build/swd_rev2/early.log 2>&1; status=$$?; tail -3 build/swd_rev2/early.log; test $$status -eq 0
+
+# The four-lane derivative's bench, and its flow through placement with the equivalence proof, the
+# early sign-off and the floorplan check.
+test-x4: x4-sources
+	signoff run -j $(NUM_CORES) signoff/swd_x4.toml --only lock,design,bench --out $(X4)/signoff_bench
+	$(MAKE) --no-print-directory x4-ci
 
 include tools/own_checks.mk
 
@@ -181,3 +200,4 @@ power-parts:
 	column -t -s "$$(printf '\t')" $(OWN)/power_parts.tsv
 include tools/views.mk
 include tools/eco.mk
+include tools/x4.mk

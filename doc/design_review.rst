@@ -409,3 +409,87 @@ the patch; DR-35 was found when the ECO was routed.
        within about 4 um of each pair. A later base layout keeps a Metal2
        track free between the pins of every pair.
      - ``frozen`` of ``swd_rev2`` (the two revision nets under ``except``)
+
+Four-lane derivative swd_x4
+---------------------------
+
+The plan's section on the four-lane derivative was reviewed against the
+requirements by working cases through it (DR-36 to DR-41). Two findings were
+taken in part: for DR-36 and DR-38 the figure and the specification were
+corrected, but no tighter limit and no RTL change were adopted. The plan of
+the derivative's RTL patch (the four-lane timing changes, the DR-33 flag and
+the ID of the variant) was then reviewed in the same way before the patch was
+written (DR-42 on).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-36
+     - The plan gave a tile of 4,174 cycles at a latency of 11, and nothing
+       that would catch a longer gap before each pass. The gap is a fixed 12
+       cycles for any latency up to 12, so the stall-free tile is 4,168
+       cycles at 10 or 11, and a patch that lengthened the gap would move the
+       package's period with it and hide the stall.
+     - minor
+     - 4,168 cycles at either latency, the gap held at 12 in the package, and
+       ``bench_bank_stalls`` measured against the specification's schedule.
+       No target tighter than 4,352 cycles is added.
+     - ``test=workload`` (``tile_cycles``, ``bank_stalls``, ``lanes``) and the
+       schedule in the specification
+   * - DR-37
+     - In the last cycles of the sixth pass the butterfly writes all four banks
+       of one set while the loader writes a lateral pair of the other set, so
+       two bank positions need two write words in one cycle, which one write
+       column per position with one 32-bit bus cannot carry.
+     - serious
+     - every bank keeps its own read register, write register and source
+       select beside its pins, as at two lanes.
+     - ``test=workload`` with back-to-back tiles against the model,
+       ``bank_stalls`` = 0
+   * - DR-38
+     - The copy into the fit's operand store waits while a fit runs, and the
+       next tile's peak search waits for the copy. With a fit of about 18,700
+       cycles, back-to-back pushes of four tiles (16,672 cycles) stall tiles
+       of the following push, so the tile period exceeds 4,352 cycles there.
+       At two lanes only pushes of two tiles or fewer did, and the sustained
+       run used longer pushes.
+     - serious
+     - the specification gives the shortest push at which the tile period
+       holds at four lanes, and where the wait falls for shorter pushes.
+     - back-to-back pushes of three, four and five tiles in the sustained run,
+       tile period and fits against the model
+   * - DR-39
+     - Release 1.2 signed off with the one-cycle fall of ``cfg_pending`` after
+       ``rst_core_n`` alone (DR-33), so a bench that passes on 1.2 passes
+       whether the derivative's flag works, is missing or never clears.
+     - serious
+     - a reset sub-case: ``rst_core_n`` alone at its minimum length, released
+       in each ``clk_reg`` phase, ``cfg_pending`` read in every ``clk_reg``
+       cycle until the next status word and the flag seen to clear; again
+       with both resets from a random start, and with a configuration write
+       in the first cycle after the core reset. It must fail on release 1.2's
+       patched RTL.
+     - the reset sub-case and the mutants of the flag
+   * - DR-40
+     - The same SRAM and butterfly work per tile is done in 4,168 cycles
+       instead of 7,240, so full-load current, and static drop with it, rises
+       by about 1.74.
+     - minor
+     - the strap pitch is derived again for the four-lane current and checked
+       against the four-lane run's activity, and every macro supply pin is
+       crossed by a strap of its net. Release 1.1 measured 0.065% against 3%.
+     - ``ir`` and ``grid`` of ``swd_x4``
+   * - DR-41
+     - The plan took the outline from the derivative's first synthesis, but
+       four-lane timing changes come after it, and each 10% of cell growth
+       raises utilization by about 2.5 points.
+     - serious
+     - the outline is derived from the synthesis at the derivative's RTL
+       freeze.
+     - the own utilization check of ``swd_x4``
