@@ -27,7 +27,7 @@ OWN_TYPICAL_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V
 OWN_SIM = $(POPPY) sim --threads 1 --build-threads $(OWN_THREADS) -nospecify --timescale 1ns/1ps
 OWN_OPENROAD = $(OPENROAD) -no_splash -threads $(OWN_THREADS) -exit
 
-.PHONY: own-checks own-checks-eco own-checks-x4 own-layout own-clocks own-scan own-xcheck own-power own-start
+.PHONY: own-checks own-checks-eco own-checks-x4 own-revision own-layout own-clocks own-scan own-xcheck own-power own-start
 
 # Every check runs, and the last line counts the failures.
 OWN_STEPS = layout clocks scan xcheck power start
@@ -62,7 +62,13 @@ own-checks-x4:
 	    test -f $$input || { echo "OWN CHECKS FAIL: no $$input, the derivative is not built (make x4-layout)"; exit 1; }; \
 	done
 	$(MAKE) --no-print-directory own-checks BUILD=$(X4) OWN=$(OWN_X4) RTL="$(X4_RTL)" OWN_TB=$(X4_SRC)/tb \
-	    FLOW_CONFIG=x4/config.mk OWN_CONFIG=$(X4)/flow_config.mk
+	    FLOW_CONFIG=x4/config.mk OWN_CONFIG=$(X4)/flow_config.mk OWN_STEPS="$(OWN_STEPS) revision"
+
+# FREE METAL2 AT THE REVISION PAIRS
+# Only the derivative keeps a track free at each pair (DR-35), so only its own checks run this.
+own-revision:
+	python3 scripts/revision_tracks.py --def $(OWN_DEF) --package $(OWN_PKG) \
+	    --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 
 # LAYOUT WITH PLAIN NAMES
 $(OWN)/layout.sha: FORCE
