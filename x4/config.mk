@@ -8,3 +8,12 @@ SWD_FLOW := $(abspath $(SWD_X4_FLOW)/../flow)
 # FLOORPLAN
 # The outline follows from this netlist at 46% until the derivative's RTL freeze.
 export SWD_CORE_HEIGHT =
+
+# PLACEMENT
+# The derivative's script places the spares and the revision pairs as the block does, then keeps
+# other nets' Metal2 off each pair between its output pins. At this pitch the outline's bands hold
+# 11 columns, four rows in the channel and two in the north region.
+export POST_GLOBAL_PLACE_TCL = $(SWD_X4_FLOW)/spares.tcl
+export SWD_SPARE_PITCH = 180
+# Every logic cell stands within this distance of a spare cluster's centre (134 um when placed).
+export SWD_SPARE_REACH = 140
