@@ -390,7 +390,8 @@ the patch; DR-35 was found when the ECO was routed.
        interface says that after a core reset ``cfg_pending`` may fall once
        before the status shows the reset, and that a read sampled 500 ns or
        more after the reset gives the settled value.
-     - listed open
+     - listed open in release 1.2; fixed in ``swd_x4`` by that flag (DR-39,
+       DR-42 to DR-45)
    * - DR-34
      - The interface said ``cfg_pending`` holds until the core holds the write;
        with the fix it also holds until the status crossing has delivered
@@ -408,7 +409,8 @@ the patch; DR-35 was found when the ECO was routed.
      - revision 2 moves the two nets with Metal2 and Metal3 (Via1 and Via2)
        within about 4 um of each pair. A later base layout keeps a Metal2
        track free between the pins of every pair.
-     - ``frozen`` of ``swd_rev2`` (the two revision nets under ``except``)
+     - ``frozen`` of ``swd_rev2`` (the two revision nets under ``except``);
+       in ``swd_x4``, the own revision-track check on the final layout
 
 Four-lane derivative swd_x4
 ---------------------------
@@ -493,3 +495,86 @@ written (DR-42 on).
      - the outline is derived from the synthesis at the derivative's RTL
        freeze.
      - the own utilization check of ``swd_x4``
+   * - DR-42
+     - The plan listed the register file's new synchronizer as a reset
+       crossing from ``rst_core_n``. In func mode the pin reaches only the
+       core's own synchronizer, and the new stages are cleared by
+       ``u_core_reset.synced``, a ``clk_core`` register, so the crossings
+       check finds two crossings with no entry and the planned entry matches
+       none.
+     - serious
+     - the entry names ``u_core_reset.synced`` as its source and the two
+       stages as its sinks, func mode. The input stays the synchronized core
+       reset: fed from the pin, a synchronizer model that resolves a cycle
+       late cleared the flag on a word from before the reset once in 1,040
+       trials.
+     - ``crossings`` of ``swd_x4``
+   * - DR-43
+     - The planned reset sub-case passes on release 1.2. The one-cycle fall
+       needs a core reset in the last ``clk_reg`` cycle of a configuration
+       transfer (the source in its release state with the acknowledge
+       already low), and then shows deterministically in a zero-delay
+       simulation (27 of 400 reset delays swept after a write, 200 to 232 ns
+       after the write request). A STATUS read requested at the reset returns
+       0x0000_0010 in all 27, which is the first read that the status run
+       exempts, and that run resets only an idle core. One read takes four
+       ``clk_reg`` cycles, so ``cfg_pending`` cannot be read in every cycle
+       through the port.
+     - serious
+     - the sub-case sweeps the core reset across the end of a configuration
+       transfer, requests a STATUS read at the reset, and reads on for
+       500 ns; every read requested at or after the reset must show
+       ``cfg_pending`` until a snapshot from after the reset shows the core
+       configured. The flag is set at once, not through the synchronizer.
+     - the sub-case, failing on 1.2's patched RTL, and the mutants of the flag
+   * - DR-44
+     - The documents still describe 1.2: the interface's lag and one-cycle
+       fall of ``cfg_pending`` after a core reset, ``ID`` 0x5357_0101 and
+       DR-33 open. The flag's clear also needs the core reset to outlast the
+       third ``clk_reg`` edge after its assertion, at which an old status
+       word can still commit, so the pin must stay low for more than
+       20 - 8.68 = 11.3 ns.
+     - minor
+     - the interface gives the new rule and ``ID`` 0x5357_0004; the
+       specification states that the minimum core reset of four ``clk_core``
+       cycles (34.7 ns) also covers the flag; DR-33 is closed for the
+       derivative.
+     - the documents against the sub-case of DR-43
+   * - DR-45
+     - The flag is set asynchronously by the core reset and reaches
+       ``reg_rdata[0]`` through ``cfg_pending``, so a STATUS read captured at
+       the edge of a core reset's assertion can resolve either way. Sign-off
+       judges clock crossings, not reset-domain crossings.
+     - minor
+     - the set stays asynchronous, because a set through a synchronizer
+       would come after the one-cycle fall that the flag removes. A read at
+       that edge returns either value, with about 11 ns to resolve ahead of
+       the 9 ns output budget; the specification says so.
+     - stated reason; a zero-delay bench cannot show it
+   * - DR-46
+     - The chain-end rule of the scan script and the floorplan and scan
+       checks find first stages of synchronizers by their instance names
+       (``_sync`` or ``_reset``), so a synchronizer named otherwise could end
+       a chain on its first stage unseen. The register unit bench leaves the
+       new ``test_mode`` input open.
+     - minor
+     - the instance is ``u_pending_reset``; the unit bench ties
+       ``test_mode`` low in the derivative's bench patch.
+     - ``make x4-check-floorplan``, the own scan check of ``swd_x4``
+   * - DR-47
+     - The plan's fallback, a register in a four-lane branch, is only partly
+       available: the network's and control's four-lane branches hold
+       constants, and their permutations and group pipeline are shared with
+       two lanes. A register in the engine's four-lane branch must raise both
+       ``LATENCY`` and ``FFT_STAGES``. ``LATENCY`` 12 is the real ceiling at a
+       gap of 12, since at 13 the start of the next pass would take priority
+       over the engine's last output and drop it silently. A register added
+       after routed sign-off would also come after the freeze that fixes the
+       outline.
+     - minor
+     - a register only in the engine's four-lane branch or the package, with
+       ``LATENCY`` and ``FFT_STAGES`` together; timing decided before the
+       freeze. The routed trial meets setup by 0.93 ns at the slow corner and
+       hold by 0.057 ns at the fast one, so no timing change is made.
+     - ``slack`` of ``swd_x4``; the bench (``tile_cycles`` 4,168,
+       ``bank_stalls`` 0)

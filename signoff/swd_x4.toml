@@ -61,6 +61,16 @@ to = ["u_reg_reset.stage", "u_reg_reset.synced"]
 modes = ["func"]
 reason = "register reset, asserted asynchronously and released through the two-flop swd_reset_sync on clk_reg"
 
+# The register file's copy of the core reset sets the flag that holds cfg_pending until the
+# core's first status word after the reset (DR-33). Its input is the core reset after the core's
+# own synchronizer, a clk_core register.
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.synced"]
+to = ["u_regs.u_pending_reset.stage", "u_regs.u_pending_reset.synced"]
+modes = ["func"]
+reason = "the core reset, asserted asynchronously and released through the two-flop swd_reset_sync on clk_reg that presets the register file's core-reset flag"
+
 [[crossing]]
 scheme = "other"
 from = ["rst_core_n", "rst_reg_n"]
