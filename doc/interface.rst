@@ -349,8 +349,9 @@ is answered two cycles later than usual.
    * - 0x00
      - ``ID``
      - R
-     - 31:12 constant 0x53570, 11:8 metal revision, 7:0 constant 0x01
-     - 0x5357_0101 (revision 0x1)
+     - 31:12 constant 0x53570, 11:8 metal revision, 7:0 variant: 0x01 two
+       lanes, 0x04 four lanes (``swd_x4``)
+     - 0x5357_0201 (release 1.2), 0x5357_0004 (``swd_x4``)
    * - 0x01
      - ``BAND``
      - RW
@@ -407,7 +408,8 @@ is answered two cycles later than usual.
 
 The metal revision in ``ID[11:8]`` changes only with a metal-only revision of
 the layout: release 1.2 reads 0x5357_0201, release 1.1 read 0x5357_0101 and
-release 1.0 read 0x5357_0001.
+release 1.0 read 0x5357_0001. The four-lane derivative ``swd_x4`` is a new base
+layout, so its revision field starts again at 0x0 and it reads 0x5357_0004.
 Other addresses read 0 and ignore writes; writes to read-only registers are
 ignored. A write to ``BAND`` is rejected unless 1 <= ``band_lo`` <= ``band_hi``
 <= 31 and ``band_hi - band_lo`` <= 23. A write to ``WAVENUMBER`` is rejected
@@ -438,6 +440,15 @@ configuration transfer is in flight can let ``cfg_pending`` fall for one
 ``clk_reg`` cycle on the old snapshot and rise again when the core's first
 snapshot after the reset arrives; a read sampled 500 ns or more after the
 reset gives the settled value.
+
+In the four-lane derivative ``swd_x4`` a core reset sets ``cfg_pending`` at
+once, through a flag on ``clk_reg`` that the core reset sets and the core's
+first snapshot after the reset clears, so ``cfg_pending`` reads 1 from the
+reset until that snapshot shows ``core_configured`` and never falls in
+between. A read whose request is sampled at the edge at which the core reset
+asserts may return either value of ``cfg_pending``. The other status bits and
+registers still show the values from before the reset until that snapshot
+arrives.
 
 SRAM BIST port
 --------------

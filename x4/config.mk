@@ -6,8 +6,9 @@ include $(SWD_X4_FLOW)/../flow/config.mk
 SWD_FLOW := $(abspath $(SWD_X4_FLOW)/../flow)
 
 # FLOORPLAN
-# The outline follows from this netlist at 46% until the derivative's RTL freeze.
-export SWD_CORE_HEIGHT =
+# Fixed at the derivative's RTL freeze from its netlist at 46% (the specification's section on the
+# four-lane derivative).
+export SWD_CORE_HEIGHT = 1493.10
 
 # PLACEMENT
 # The derivative's script places the spares and the revision pairs as the block does, then keeps
