@@ -8,6 +8,7 @@ OWN_SYNTH_NETLIST ?= $(BUILD)/synth/swd.v
 OWN_TB ?= tb
 OWN_PKG ?= $(firstword $(filter rtl/swd_pkg.sv %/rtl/swd_pkg.sv,$(RTL)))
 OWN_CONFIG ?= $(FLOW_CONFIG)
+OWN_SPARE_FLOPS ?= 55
 OWN_LAYOUT = $(OWN)/layout
 OWN_NETLIST ?= $(OWN_LAYOUT)/swd.v
 OWN_THREADS ?= 2
@@ -54,7 +55,8 @@ own-checks-eco:
 
 # OWN CHECKS OF THE FOUR-LANE DERIVATIVE
 # The same checks on the derivative's layout, with its patched RTL and bench and its merged flow
-# settings. Its folder is OWN when given on the command line, else OWN_X4.
+# settings, and its own count of spare clusters. Its folder is OWN when given on the command line,
+# else OWN_X4.
 OWN_X4 ?= $(if $(filter command line,$(origin OWN)),$(OWN),build/own_x4)
 
 own-checks-x4:
@@ -62,7 +64,7 @@ own-checks-x4:
 	    test -f $$input || { echo "OWN CHECKS FAIL: no $$input, the derivative is not built (make x4-layout)"; exit 1; }; \
 	done
 	$(MAKE) --no-print-directory own-checks BUILD=$(X4) OWN=$(OWN_X4) RTL="$(X4_RTL)" OWN_TB=$(X4_SRC)/tb \
-	    FLOW_CONFIG=x4/config.mk OWN_CONFIG=$(X4)/flow_config.mk OWN_STEPS="$(OWN_STEPS) revision"
+	    FLOW_CONFIG=x4/config.mk OWN_CONFIG=$(X4)/flow_config.mk OWN_SPARE_FLOPS=66 OWN_STEPS="$(OWN_STEPS) revision"
 
 # FREE METAL2 AT THE REVISION PAIRS
 # Only the derivative keeps a track free at each pair (DR-35), so only its own checks run this.
@@ -108,7 +110,7 @@ own-clocks: $(OWN_LAYOUT)/swd.spef
 # The chain trace gives the bench each chain's length, and the bench checks it bit for bit.
 own-scan: $(OWN_NETLIST)
 	mkdir -p $(OWN)/scan
-	python3 scripts/scan_chains.py $(OWN_NETLIST) --plusargs $(OWN)/scan/chains.args
+	python3 scripts/scan_chains.py $(OWN_NETLIST) --spare-flops $(OWN_SPARE_FLOPS) --plusargs $(OWN)/scan/chains.args
 	$(OWN_SIM) --top scan_shift_tb $(OWN_CELL_MODELS) $(OWN_SRAM_MODELS) $(OWN_NETLIST) $(OWN_TB)/scan_shift_tb.sv \
 	    $$(cat $(OWN)/scan/chains.args) > $(OWN)/scan/shift.log 2>&1; status=$$?; \
 	    grep -E '^chain|^SCAN SHIFT' $(OWN)/scan/shift.log || tail -5 $(OWN)/scan/shift.log; test $$status -eq 0
