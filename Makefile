@@ -25,7 +25,7 @@ UNITS ?= swd_loader swd_network swd_fft swd_peak swd_fit swd_regs swd_ctrl swd_b
 PLACE_SCRIPTS = $(addprefix flow/,outline.tcl revision.tcl spares.tcl tracks.tcl scan.tcl floorplan.tcl pdn.tcl keepouts.tcl scan_chains.tcl pins.tcl placed.tcl fastroute.tcl)
 LAYOUT_SCRIPTS = $(addprefix flow/,clock_gates.tcl clock_tree.tcl sram_lead.tcl global_route.tcl fill.tcl eco.tcl sram_clock.tcl)
 
-.PHONY: all test ci synth place layout signoff equivalence early check-floorplan picture power-parts FORCE
+.PHONY: all test ci x4-units synth place layout signoff equivalence early check-floorplan picture power-parts FORCE
 all: place
 
 include tools/tools.mk
@@ -132,6 +132,13 @@ signoff: $(FINAL)/swd.gds eco x4-layout
 	    echo "$$level:"; grep -E '^(spares|LAYOUT|CLOCK|SCAN|XCHECK|RTL|netlist|IDLE|START|OWN)' build/signoff/own_$$level.log; \
 	done; \
 	echo "SIGNOFF TARGET: $$failed of 6 runs failed"; test $$failed -eq 0
+
+# UNITS AND CHANNEL CROSSINGS OF THE DERIVATIVE
+# A report for the floorplan record: where each unit stands on the placed layout, and which long
+# nets across the channel have logic at an end. It fails while any has; the specification lists
+# the eight control and BIST nets that still do.
+x4-units:
+	python3 scripts/unit_floorplan.py $(X4)/place/swd.def
 
 # CONTINUOUS INTEGRATION
 # What CI runs after the bench, in this order.

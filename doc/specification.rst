@@ -772,3 +772,259 @@ the routed base a Metal2 wire of another net runs between the two output pins
 of both pairs that revision 2 moves, so their nets were rerouted on Metal2 and
 Metal3 over the pair (Via1 and Via2). The field read 0x1 in release 1.1 and
 reads 0x2 in release 1.2.
+
+Four-lane derivative swd_x4
+---------------------------
+
+The derivative ``swd_x4`` is the block at four lanes, so that a tile meets
+4,352 cycles without scaling. It is a new base layout. Its RTL is the frozen
+RTL with release 1.2's patch and a patch of its own (``x4/rtl.patch``), and
+its bench is release 1.2's with a third patch (``x4/tb.patch``); the make
+rules apply them to a copy under the build folder. The top module, its ports,
+the constraints, both modes, the macros, the layers, the grid, the clock tree
+with its SRAM lead and the scan architecture are those of the block. What
+differs:
+
+- ``LANES`` = 4 in the package. The engine has three complex multipliers, and
+  every pass cycle reads all four banks of one set and writes all four of the
+  other. ``LATENCY`` is 10 and ``PASS_GAP`` stays 12.
+- ``ID`` reads 0x5357_0004: ``ID[7:0]`` = 0x04 names the variant, and the
+  revision field starts again at 0x0 on the new base, through the same four
+  tie pairs.
+- The DR-33 flag on ``clk_reg`` (below).
+- Its own outline, unit regions, spare grid and a free Metal2 track at every
+  revision pair.
+
+No change was needed for timing. With the four-lane package alone, the flow's
+placement met the slow corner with scan flops, clock gates, 5% OCV and the
+setup uncertainty in, by 0.61 ns, and by 0.72 ns at the freeze (worst arrival
+7.96 ns against 8.68 ns). The routed trial signed off with 0.93 ns of setup
+slack at the slow corner and 0.057 ns of hold slack at the fast one.
+
+RTL freeze
+~~~~~~~~~~
+
+The derivative's RTL is frozen at commit 68fbaaf (``x4/rtl.patch`` as it
+stands there). The outline below is fixed from the synthesis at that commit.
+
+Schedule at four lanes
+~~~~~~~~~~~~~~~~~~~~~~
+
+The stall-free tile period is 1,024 + 6 x (512 + 12) = 4,168 cycles, at a
+latency of 10 (11 would give the same, since the gap is fixed at 12). The
+sustained run measures 4,168 cycles and 0 bank stalls. A fit takes
+869 v + 663 cycles for v valid bins (measured at 3, 8, 12, 16, 22 and 23
+bins), 14,567 cycles at the sustained run's 16 bins and 21,519 at a full band
+of 24.
+
+The copy of a push's averages into the fit's operand store waits while the
+previous push's fit runs, and the next tile's peak search waits for the copy.
+Back-to-back pushes of n tiles therefore hold the tile period only if
+n x 4,168 is at least the fit time of the push before. The shortest such push
+is four tiles up to 18 valid bins, five tiles up to 23, and six tiles for a
+full band of 24 bins. The sustained run measures this at 16 bins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pushes back to back
+     - longest tile period in the following pushes
+     - where the wait falls
+   * - three tiles, five pushes
+     - 6,231 cycles
+     - the third tile of the fourth push starts 147 cycles late (4,315), the
+       third of the fifth 2,063 late (6,231), and the lag grows by
+       14,567 - 3 x 4,168 = 2,063 cycles a push
+   * - four tiles, three pushes
+     - 4,168 cycles
+     - none
+   * - five tiles, three pushes
+     - 4,168 cycles
+     - none
+
+``bench_tile_cycles`` and ``bench_bank_stalls`` are measured over the pushes
+of four and five tiles. The three-tile pushes are compared with the model but
+not counted in the period. The full-band figures (five tiles fall behind by
+about 700 cycles a push, six hold) follow from the measured fit time and are
+not simulated, since no generated case has 24 valid bins.
+``bench_fit_cycles`` runs from a push's last bin word to its fit record, over
+every push of the run, so it includes the wait behind a running fit (20,609
+cycles in the sustained run).
+
+Core reset and cfg_pending
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 1.2 a core reset in the last ``clk_reg`` cycle of a configuration
+transfer lets the transfer end one edge before the synchronizers show the
+reset, so ``cfg_pending`` reads 0 for one cycle on the old snapshot (DR-33).
+The derivative adds a flag on ``clk_reg``. The core reset, after the core's
+own synchronizer, enters ``clk_reg`` through ``u_regs.u_pending_reset``
+(``swd_reset_sync``, bypassed in test mode), whose output clears a register
+that the first status word after the reset sets. While that register is
+clear, ``cfg_pending`` is held. The set of the flag is asynchronous, because a
+set through the synchronizer would come after the one-cycle fall. So
+``cfg_pending`` reads 1 from the core reset until the core's first snapshot
+after it shows ``core_configured``. A read captured at the very edge of the
+reset's assertion may return either value (DR-45).
+
+The flag's release comes two ``clk_reg`` edges after the core's synchronized
+reset releases. An old status word can still commit at the third ``clk_reg``
+edge after the assertion, so the core reset must be longer than
+20 - 8.68 = 11.3 ns. The minimum of four ``clk_core`` cycles (34.7 ns) covers
+it.
+
+Size and outline
+~~~~~~~~~~~~~~~~
+
+.. list-table:: Cells by unit at synthesis
+   :header-rows: 1
+
+   * - unit
+     - two lanes, release 1.2 RTL
+     - four lanes, first synthesis
+     - four lanes, at freeze
+   * - ``u_fft``
+     - 8,753
+     - 15,319
+     - 15,409
+   * - ``u_fit``
+     - 10,247
+     - 10,343
+     - 10,406
+   * - ``u_peak``
+     - 3,331
+     - 3,349
+     - 3,412
+   * - ``u_network``
+     - 2,442
+     - 3,163
+     - 3,190
+   * - ``u_regs``
+     - 1,729
+     - 1,713
+     - 1,721
+   * - other units
+     - 3,081
+     - 3,080
+     - 3,074
+   * - whole block
+     - 29,583
+     - 36,967
+     - 37,212
+
+The estimate was 37,500 cells and the ceiling is 75,000. The FFT engine and
+the network grow with the lanes; the small changes elsewhere are synthesis
+noise and, in the register file, the flag.
+
+The outline follows the rule of the floorplan section. The macro row sets the
+width, 1,966.56 um. At the freeze the cells take 710,782 um2 with every flop
+at its scan twin's area, and the eight macros 637,759 um2, so the core is
+(710,782 + 637,759) / 0.46 / 1,966.56 = 1,490.7 um high, rounded up to whole
+rows: 395 rows of 3.78 um, 1,493.10 um. With the 10.08 um margin the die is
+1,986.72 x 1,513.26 um (3,006,424 um2). The derivative's settings fix the core
+height at 1,493.10 um, and the own layout check holds the placed utilization
+between 0.44 and 0.50.
+
+Floorplan of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block's topology stands: set B on the south edge, set A across the
+channel, the north region above set A (292.5 um), the loader's pins at the
+west and the results' at the east. The channel is 814.14 um between the pin
+edges, against 738.5 um at two lanes.
+
+Each pass cycle moves 128 bits from one macro row to the butterfly and 128
+bits from the butterfly to the other row, so we keep each move to one wire
+between a bank's register and the middle of the channel. Each bank's own cells
+stand in whole rows along its pin edge, as wide as the macro: its read
+register, its data, address and enable registers and its clock gate, and in
+banks 1 and 5 the BIST stage of the set. The network's selects stand in a
+band on the middle line across the whole macro row. The lane, peak and BIST
+read selects take a word from every bank, and the source selects and the
+address logic serve both banks of a column, so the middle is the one place
+near both rows. Every bank still has its own write register and source select
+(DR-37); the select logic shared by banks k and k+4 stands in the band, and
+only the registers stand at the pins. The engine, the loader, the peak search
+and the fit are left to the placer around the band. In the layout the
+butterfly and its three multipliers take the lower half of the channel, the
+peak search and the loader the upper half, and the fit unit the north region
+and the top of the channel.
+
+.. list-table:: Unit regions (exclusive, placed before the first global placement)
+   :header-rows: 1
+
+   * - region
+     - cells
+     - rows
+     - y (um)
+   * - banks 0, 2 and 3 (set A)
+     - 179 each
+     - 8
+     - 975.24 to 1,005.48
+   * - bank 1, with the BIST stage of set A
+     - 356
+     - 16
+     - 945.00 to 1,005.48
+   * - banks 4, 6 and 7 (set B)
+     - 179 each
+     - 8
+     - 215.46 to 245.70
+   * - bank 5, with the BIST stage of set B
+     - 356
+     - 16
+     - 215.46 to 275.94
+   * - network and BIST read selects
+     - 3,047
+     - 7
+     - 597.24 to 623.70
+
+A net is long when its driver and functional loads span more than half the
+channel height, 407.07 um, and every long net should run from a register or
+SRAM output to register or SRAM inputs through buffers and inverters only,
+with no path from one long net through logic into another. The first
+register rows have their cell centres at y 217.35 um above set B and
+1,003.59 um below set A, so a select must stand with its centre between
+y 596.52 and 624.42 um: seven rows fit, with 2.6 um in hand. The selects' area
+would fill nine rows at the placement density of 0.50, and the band is 58%
+full. Without the regions 52 of 284 long nets had an end off a register
+(mostly read data of set B, whose selects sat up to 84 um off the middle), and
+bank 7's write registers stood 1,161 um from their pins on average; with them
+every read and write crossing goes register to register, and a bank's write
+registers stand 46 to 170 um from their pins. Eight control and BIST nets
+still break the rule, because they reach both rows with logic at their far
+ends: the sequencer's ``bist_enable`` and ``core_access`` to all eight banks,
+the BIST port's write and read enables to the stages in banks 1 and 5, two
+nets of the sequencer, ``bist_active`` into the register file and the BIST
+bank decode into bank 6 (the one path that crosses twice). Their timing is
+met; a copy of each in both halves would need RTL outside the four-lane
+branches, so they stay listed.
+
+Spares, revision pairs and grid of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spare budget is the block's: a fix of 30 gates and 4 flops at any place,
+from the four nearest clusters, at a pitch of about 180 um. The core width
+gives 11 columns 178.8 um apart. The channel band between the halos of the two
+macro rows is 794.1 um tall and takes four rows 198.5 um apart, and the north
+band, 282.5 um, now takes two rows 141.3 um apart. That gives 66 clusters,
+726 spare cells (2.0% of the cells at synthesis) and 264 tie cells. The
+farthest point from its nearest cluster lies at the centre of a channel grid
+cell, (89.4^2 + 99.3^2)^0.5 = 133.6 um, and the layout check holds the
+distance to 140 um (134.0 um on the final layout).
+
+Each revision pair gets a Metal2 routing obstruction over the tracks between
+its two output pins and the track over the open pin, one Metal2 spacing clear
+of the pin that carries the bit and of the rails, so that a revision can move
+a bit with a Metal2 wire across the pair and a Via1 alone (DR-35). The flow
+drops routing obstructions from the final DEF but keeps them in its final
+database, so a revision ECO removes the obstruction of the pair that it
+changes before it routes. The own revision-track check reads the final DEF and
+fails if any other net's Metal2 lies in a reserved area.
+
+The grid is the block's. At four lanes the same SRAM and butterfly work per
+tile is done in 4,168 cycles instead of 7,240, so their current rises by
+about 1.74 (DR-40). The rail derivation of the floorplan section assumed
+0.1 W/mm2; at 1.74 times that, a third of the 3% budget still allows a strap
+pitch of 670 / 1.74^0.5 = 508 um, against the 151.2 um used. The full load
+of the sustained run is 23.8 mW at the typical corner, against 20.5 mW at two
+lanes, about 0.008 W/mm2 over the core.

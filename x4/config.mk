@@ -18,3 +18,9 @@ export POST_GLOBAL_PLACE_TCL = $(SWD_X4_FLOW)/spares.tcl
 export SWD_SPARE_PITCH = 180
 # Every logic cell stands within this distance of a spare cluster's centre (134 um when placed).
 export SWD_SPARE_REACH = 140
+
+# UNIT REGIONS
+# Each bank's cells along its pin edge and the network's selects on the channel's middle line, so
+# that every data crossing of the channel is one wire between a register and the middle. The
+# script places the block's gap keep-outs first.
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(SWD_X4_FLOW)/unit_regions.tcl
