@@ -11,6 +11,7 @@ import swd_model as model
 
 CASES = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
 COMMAND = "python3 model/generate_cases.py"
+SPECTRUM_CASE = "limits"
 
 README = f"""Test cases
 ==========
@@ -22,7 +23,8 @@ them by hand. From the repository root they are written again with::
 
 and ``{COMMAND} --check`` fails when they differ from a fresh run.
 
-A case NAME has four files, all read with ``$readmemh``:
+A case NAME has four files, and the {SPECTRUM_CASE} case a fifth, all read with
+``$readmemh``:
 
 .. list-table::
    :header-rows: 1
@@ -42,10 +44,21 @@ A case NAME has four files, all read with ``$readmemh``:
    * - ``NAME.results.hex``
      - result word
      - ``res_data`` (32)
+   * - ``NAME.spectrum.hex``
+     - SRAM word (4,096 lines)
+     - ``bist_dout`` (32)
 
 A register write is applied before its beat is offered, and the beat waits
 until ``STATUS.cfg_pending`` is 0. The result words are in canonical order:
 every push gives its tile records in order and then its fit record.
+
+Only the {SPECTRUM_CASE} case has a spectrum file. It holds the banks as
+the BIST port reads them once the case's last tile has sent its record. The
+first 2,048 lines are the set that holds the tile's spectrum, and the next
+2,048 the other set, which holds the fifth pass. Each set is written bank by
+bank, with the banks numbered 0 to 3 within the set and 512 words a bank in
+address order. The specification does not fix which set a tile is loaded
+into, so either set may hold the spectrum.
 """
 
 
@@ -293,6 +306,28 @@ def write_case(case, folder):
     return outcome
 
 
+# Set images of the case's last tile after its sixth and fifth passes, for the BIST readback
+def write_spectrum(case, outcome, folder):
+    tiles = [record for record in outcome.records if isinstance(record, model.TileRecord)]
+    beats = case.beats[-model.BEATS:]
+    if len(beats) != model.BEATS or not beats[0][1] or any(tile_start for _, tile_start, _ in beats[1:]):
+        raise RuntimeError(f"{case.name}: the last {model.BEATS} beats are not one tile")
+    real, imaginary = model.load_tile([data for data, _, _ in beats])
+    spectrum = model.transform(real, imaginary)
+    if (spectrum.real, spectrum.imaginary) != (tiles[-1].spectrum.real, tiles[-1].spectrum.imaginary):
+        raise RuntimeError(f"{case.name}: the last tile record has another spectrum")
+
+    fifth_real, fifth_imaginary = list(real), list(imaginary)
+    for butterflies, statistics in zip(model.PASSES[:5], spectrum.passes):
+        model.run_pass(fifth_real, fifth_imaginary, butterflies, statistics.shift, model.PassStatistics())
+
+    with open(folder / f"{case.name}.spectrum.hex", "w") as stream:
+        for image in (model.set_image(spectrum.real, spectrum.imaginary), model.set_image(fifth_real, fifth_imaginary)):
+            for words in image:
+                for word in words:
+                    stream.write(f"{word:08x}\n")
+
+
 def summary(case, outcome):
     tiles = [record for record in outcome.records if isinstance(record, model.TileRecord)]
     fits = [record for record in outcome.records if isinstance(record, model.FitRecord)]
@@ -329,6 +364,8 @@ def generate(folder, quiet=False):
     for builder in BUILDERS:
         case = builder()
         outcome = write_case(case, folder)
+        if case.name == SPECTRUM_CASE:
+            write_spectrum(case, outcome, folder)
         if not quiet:
             print(summary(case, outcome))
 
