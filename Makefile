@@ -78,7 +78,7 @@ $(BUILD)/early.passed: $(BUILD)/early.sha
 check-floorplan: $(PLACE)/swd.def
 	python3 flow/check_floorplan.py --def $(PLACE)/swd.def --config $(FLOOR_CONFIG) --package $(FLOOR_PACKAGE)
 
-picture: runs/swd_placed.png runs/swd_layout.png runs/swd_spares.png runs/swd_rev2_eco.png
+picture: runs/swd_placed.png runs/swd_layout.png runs/swd_spares.png runs/swd_rev2_eco.png runs/swd_x4_layout.png
 
 runs/swd_placed.png: $(PLACE)/swd.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACE)/swd.def PICTURE_PNG=$@ \
@@ -94,6 +94,12 @@ runs/swd_spares.png: $(FINAL)/swd.def $(FINAL)/swd.gds flow/picture_spares.py
 	klayout -zz -r flow/picture_spares.py -rd gds=$(FINAL)/swd.gds -rd def=$(FINAL)/swd.def \
 	    -rd lef=$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef -rd png=$@ > $(BUILD)/picture_spares.log 2>&1 \
 	    || { tail -5 $(BUILD)/picture_spares.log; exit 1; }
+
+# The four-lane derivative's final layout.
+runs/swd_x4_layout.png: build/swd_x4/final/swd.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=build/swd_x4/final/swd.def PICTURE_PNG=$@ \
+	    openroad -no_splash -exit flow/picture.tcl > build/swd_x4/picture_layout.log 2>&1 \
+	    || { tail -20 build/swd_x4/picture_layout.log; exit 1; }
 
 # The revision 2 ECO: the spare gates that it uses and the wires of the nets that it changed.
 runs/swd_rev2_eco.png: build/swd_rev2/final/swd.def build/swd_rev2/final/swd.gds build/swd_rev2/final/eco_mapping.rpt scripts/picture_eco.py
