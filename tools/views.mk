@@ -8,6 +8,11 @@ VIEWS_DIR ?= $(VIEWS_BUILD)/views
 VIEWS_WORK = $(VIEWS_DIR)/work
 VIEWS_THREADS ?= 3
 VIEWS_SIGNOFF ?= build/signoff/$(notdir $(VIEWS_BUILD))
+# The four-lane derivative's views (VIEWS_BUILD=build/swd_x4) take its own list of known model
+# differences and its count of spare flops.
+VIEWS_X4 = $(filter %swd_x4,$(VIEWS_BUILD))
+VIEWS_KNOWN ?= $(if $(VIEWS_X4),x4/model_differences.tsv,scripts/model_differences.tsv)
+VIEWS_SPARE_FLOPS ?= $(if $(VIEWS_X4),66,55)
 VIEWS_SLOW_CORNER = slow_1p08V_125C
 VIEWS_FAST_CORNER = fast_1p32V_m40C
 STA ?= sta
@@ -130,7 +135,7 @@ views-sdc:
 # budgets hold each corner's mean arrival as numbers, since the model has no inner pin.
 # Table interpolation leaves a few picoseconds where the pin's wire to its first cell is short
 # (under 10 ps on every such port at both corners), so 10 ps is the tolerance. Differences that
-# the model cannot avoid stand in scripts/model_differences.tsv with their bounds and reasons.
+# the model cannot avoid stand in scripts/model_differences.tsv (x4/model_differences.tsv for the derivative) with their bounds and reasons.
 views-models:
 	for corner in slow fast; do \
 	    python3 scripts/resolve_sdc.py --sdc constraints/swd_func.sdc --numbers $$corner \
@@ -142,7 +147,7 @@ views-models:
 	$(call views_timing,flat_fast,fast,$(VIEWS_WORK)/chip_fast.sdc,0,$(VIEWS_DIR)/swd.v,swd,$(VIEWS_DIR)/swd_fast.spef)
 	$(call views_timing,model_slow,slow,$(VIEWS_WORK)/chip_slow.sdc,0,$(VIEWS_WORK)/swd_chip.v,swd_chip,,$(VIEWS_CHECK_MODELS)/swd_slow.lib)
 	$(call views_timing,model_fast,fast,$(VIEWS_WORK)/chip_fast.sdc,0,$(VIEWS_WORK)/swd_chip.v,swd_chip,,$(VIEWS_CHECK_MODELS)/swd_fast.lib)
-	python3 scripts/compare_models.py compare --work $(VIEWS_WORK) --known scripts/model_differences.tsv
+	python3 scripts/compare_models.py compare --work $(VIEWS_WORK) --known $(VIEWS_KNOWN)
 
 views-abstract:
 	$(PYTHON_EXE) scripts/check_abstract.py --lef $(VIEWS_CHECK_LEF) --gds $(VIEWS_CHECK_GDS)
@@ -158,4 +163,5 @@ views-netlist:
 	    grep -h 'Verdict' eqcheck.out || tail -5 eqcheck.out; test $$status -eq 0
 
 views-scan:
-	$(MAKE) --no-print-directory own-scan OWN=$(VIEWS_WORK)/own OWN_NETLIST=$(VIEWS_CHECK_NETLIST) OWN_THREADS=$(VIEWS_THREADS)
+	$(MAKE) --no-print-directory own-scan OWN=$(VIEWS_WORK)/own OWN_NETLIST=$(VIEWS_CHECK_NETLIST) OWN_THREADS=$(VIEWS_THREADS) \
+	    OWN_SPARE_FLOPS=$(VIEWS_SPARE_FLOPS)
