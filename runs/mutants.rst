@@ -40,6 +40,16 @@ logic, and runs every bench run on each (eleven at first, fifteen now). The bars
      - 17 of 20
      - 96.3%
      - 92.6%
+   * - four-lane derivative ``swd_x4`` at its freeze, with its bench patch
+     - 25 of 30 (failed)
+     - 17 of 20
+     - 96.2%
+     - 92.5%
+   * - ``swd_x4`` with the spectrum readback in ``test=bist``
+     - 27 of 30
+     - 17 of 20
+     - 96.2%
+     - 92.5%
 
 Survivors answered with a better test:
 
@@ -65,6 +75,14 @@ Survivors answered with a better test:
   that may be non-zero, and the inverted bit moved 2 of them with set A
   loaded and 8 with set B.
 
+- in the four-lane engine (``swd_x4``), a bit of multiplier 1's product
+  register inverted and a bit of lane 2's twiddle ROM stuck at 0: the result
+  records mask one-LSB errors of the spectrum, so ``test=bist`` now enters BIST
+  during the limits case's last tile and compares all 4,096 words of both sets
+  with the model's spectrum (``tests/cases/limits.spectrum.hex``); 58 and 788
+  words differ. The check accepts the spectrum in either set, since the
+  specification does not fix which set a tile ends in after BIST.
+
 Survivors that no port can show, kept as listed weaknesses (the first two from
 the idle-power RTL's draw, the rest from earlier draws):
 
@@ -83,6 +101,14 @@ the idle-power RTL's draw, the rest from earlier draws):
   covers it;
 - ``swd_ctrl.sv``, the core-access flag stuck on: BIST is entered only while
   the core is idle, so no core request meets it;
+- ``swd_x4``: ``swd_reset_sync.sv``, the second stage of the register file's
+  core-reset synchronizer (``u_regs.u_pending_reset.synced``) never reset: the
+  flag that holds ``cfg_pending`` is then set at the first ``clk_reg`` edge
+  after the core reset instead of at once. The fall that the flag removes lies
+  in the cycle after the transfer's end, one edge later, and no register of
+  the port samples before that edge, so no port shows the difference in a
+  zero-delay simulation. The asynchronous set is kept for the read that meets
+  the reset's own edge (DR-45);
 - ``swd_fft.sv``, the two-lane product valid inverted: it changes only the
   saturation count in cycles whose products would be clamped, and no legal
   tile can be clamped. The specification's section on the range of the
