@@ -135,7 +135,7 @@ signoff: $(FINAL)/swd.gds eco x4-layout
 	    $(MAKE) --no-print-directory $${pair#*:} > build/signoff/own_$${pair%%:*}.log 2>&1 & pids="$$pids $$!"; \
 	done; for pid in $$pids; do wait $$pid || failed=$$((failed + 1)); done; \
 	for level in $(SIGNOFF_LEVELS); do \
-	    echo "$$level:"; grep -E '^(spares|LAYOUT|CLOCK|SCAN|XCHECK|RTL|netlist|IDLE|START|OWN)' build/signoff/own_$$level.log; \
+	    echo "$$level:"; grep -E '^(spares:|LAYOUT CHECK|CLOCK CHECK|SCAN|XCHECK|RTL:|netlist:|IDLE|START|REVISION|OWN)' build/signoff/own_$$level.log; \
 	done; \
 	echo "SIGNOFF TARGET: $$failed of 6 runs failed"; test $$failed -eq 0
 
