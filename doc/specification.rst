@@ -799,7 +799,9 @@ No change was needed for timing. With the four-lane package alone, the flow's
 placement met the slow corner with scan flops, clock gates, 5% OCV and the
 setup uncertainty in, by 0.61 ns, and by 0.72 ns at the freeze (worst arrival
 7.96 ns against 8.68 ns). The routed trial signed off with 0.93 ns of setup
-slack at the slow corner and 0.057 ns of hold slack at the fast one.
+slack at the slow corner and 0.057 ns of hold slack at the fast one, and the
+layout with the unit regions below with 0.645 ns and 0.042 ns
+(runs/x4_signoff.rst).
 
 RTL freeze
 ~~~~~~~~~~
@@ -1026,5 +1028,6 @@ tile is done in 4,168 cycles instead of 7,240, so their current rises by
 about 1.74 (DR-40). The rail derivation of the floorplan section assumed
 0.1 W/mm2; at 1.74 times that, a third of the 3% budget still allows a strap
 pitch of 670 / 1.74^0.5 = 508 um, against the 151.2 um used. The full load
-of the sustained run is 23.8 mW at the typical corner, against 20.5 mW at two
-lanes, about 0.008 W/mm2 over the core.
+at sign-off is 29.9 mW at the typical corner, against 20.5 mW at two lanes,
+about 0.012 W/mm2 over the core, and the static drop is 0.079% on ``VDD`` and
+0.128% on ``VSS`` (runs/x4_signoff.rst).
