@@ -65,3 +65,10 @@ max = 30000
 [[goal]]
 figure = "bench_bank_stalls"
 max = 0
+
+# OUTLINE, FIXED AT RTL FREEZE
+# Die 1,986.72 x 1,513.26 um from 46% starting utilization of the frozen four-lane netlist.
+[[goal]]
+figure = "die_area_um2"
+min = 3006300
+max = 3006550
