@@ -815,7 +815,7 @@ Schedule at four lanes
 The stall-free tile period is 1,024 + 6 x (512 + 12) = 4,168 cycles, at a
 latency of 10 (11 would give the same, since the gap is fixed at 12). The
 sustained run measures 4,168 cycles and 0 bank stalls. A fit takes
-869 v + 663 cycles for v valid bins (measured at 3, 8, 12, 16, 22 and 23
+869 v + 663 cycles for v valid bins (measured at 3, 8, 12, 16, 22, 23 and 24
 bins), 14,567 cycles at the sustained run's 16 bins and 21,519 at a full band
 of 24.
 
@@ -824,7 +824,10 @@ previous push's fit runs, and the next tile's peak search waits for the copy.
 Back-to-back pushes of n tiles therefore hold the tile period only if
 n x 4,168 is at least the fit time of the push before. The shortest such push
 is four tiles up to 18 valid bins, five tiles up to 23, and six tiles for a
-full band of 24 bins. The sustained run measures this at 16 bins:
+full band of 24 bins. Until the tracker stalls, a shorter push shows only as
+a fit that waits longer at every push, so a sequence holds the period only if
+no tile starts late and no fit waits for the fit before. The sustained run
+measures this at 16 bins and at the full band of 24:
 
 .. list-table::
    :header-rows: 1
@@ -832,26 +835,38 @@ full band of 24 bins. The sustained run measures this at 16 bins:
    * - pushes back to back
      - longest tile period in the following pushes
      - where the wait falls
-   * - three tiles, five pushes
+   * - three tiles at 16 bins, five pushes
      - 6,231 cycles
      - the third tile of the fourth push starts 147 cycles late (4,315), the
        third of the fifth 2,063 late (6,231), and the lag grows by
        14,567 - 3 x 4,168 = 2,063 cycles a push
-   * - four tiles, three pushes
+   * - four tiles at 16 bins, three pushes
      - 4,168 cycles
      - none
-   * - five tiles, three pushes
+   * - five tiles at 16 bins, three pushes
+     - 4,168 cycles
+     - none
+   * - five tiles at 24 bins, nine pushes
+     - 4,847 cycles
+     - each fit waits 21,519 - 5 x 4,168 = 679 cycles longer than the one
+       before, up to 4,074 cycles in the seventh push. From the eighth the
+       wait stays at 4,090 cycles and the lag reaches the tiles: the third
+       tile of the eighth push starts 663 cycles late (4,831), and the third
+       of the ninth 679 later (4,847)
+   * - six tiles at 24 bins, three pushes
      - 4,168 cycles
      - none
 
+The measured shortest push is therefore four tiles at 16 bins and six tiles at
+the full band of 24. Every push of a sequence repeats one tile with all its
+bins valid, so that every fit of the sequence has the same length.
 ``bench_tile_cycles`` and ``bench_bank_stalls`` are measured over the pushes
-of four and five tiles. The three-tile pushes are compared with the model but
-not counted in the period. The full-band figures (five tiles fall behind by
-about 700 cycles a push, six hold) follow from the measured fit time and are
-not simulated, since no generated case has 24 valid bins.
-``bench_fit_cycles`` runs from a push's last bin word to its fit record, over
-every push of the run, so it includes the wait behind a running fit (20,609
-cycles in the sustained run).
+of four and five tiles at 16 bins and of six tiles at 24 bins. The pushes of
+three tiles at 16 bins and of five at 24 are compared with the model but not
+counted in the period. ``bench_fit_cycles`` runs from a push's last bin word
+to its fit record, over every push of the run, so it includes the wait behind
+a running fit (25,609 cycles in the sustained run, 21,519 for the fit and
+4,090 for the wait, in the five-tile pushes at 24 bins).
 
 Core reset and cfg_pending
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -284,7 +284,21 @@ def short():
     return case
 
 
-BUILDERS = (workload, limits, direction, shortpush, cfgchange, short)
+# Every tile has 24 valid bins, so both fits run over the full 24 points, the last at k = 31.
+# The first push is a single tile, which a bench can repeat for full-band pushes of any length.
+def fullband():
+    case = Case("fullband", 707)
+    case.write(model.ADDR_BAND, 8 | (31 << 8))
+    case.write(model.ADDR_WAVENUMBER, 1 | (15 << 8))
+    case.write(model.ADDR_VSCALE, q4_12(1.6))
+    case.write(model.ADDR_FSTEP, 0xFB54)
+    case.write(model.ADDR_FIT_V0, q16(1.0))
+    case.medium_push(1, 6.0, 0.5)
+    case.medium_push(2, 10.0, 1.2)
+    return case
+
+
+BUILDERS = (workload, limits, direction, shortpush, cfgchange, short, fullband)
 
 
 # OUTPUT
