@@ -421,7 +421,9 @@ taken in part: for DR-36 and DR-38 the figure and the specification were
 corrected, but no tighter limit and no RTL change were adopted. The plan of
 the derivative's RTL patch (the four-lane timing changes, the DR-33 flag and
 the ID of the variant) was then reviewed in the same way before the patch was
-written (DR-42 on).
+written (DR-42 to DR-47). The change after the freeze that takes the control
+and BIST nets across the channel from registers was reviewed before its layout
+(DR-48 on).
 
 .. list-table::
    :header-rows: 1
@@ -578,3 +580,67 @@ written (DR-42 on).
        hold by 0.057 ns at the fast one, so no timing change is made.
      - ``slack`` of ``swd_x4``; the bench (``tile_cycles`` 4,168,
        ``bank_stalls`` 0)
+   * - DR-48
+     - A register in each bank between ``bist_enable`` and ``A_BIST_EN``
+       delays ``A_BIST_EN`` by a cycle, which shortens the banks' two idle
+       cycles before it rises and lengthens the wait for ``bist_active``.
+     - serious
+     - the sequencer sets ``bist_enable`` at the edge at which it leaves the
+       core state and clears it at the edge at which it enters the exit
+       state, two edges ahead of ``A_BIST_EN``, from a register that feeds
+       nothing else. ``A_BIST_EN`` rises and falls at the same edges as in
+       the frozen RTL.
+     - ``test=bist``; the macro's ``bist_switch_quiet`` assertion in
+       ``make x4-assertions``
+   * - DR-49
+     - The bank's copy of ``core_access`` returns to 1 one edge after the
+       sequencer's state, so a request in that cycle would be dropped
+       silently.
+     - serious
+     - none needed in the RTL: a tile opens only after ``load_allowed``,
+       which needs the core state, then ``trk_ready`` and the beat's own
+       register, so the first request comes two edges after the bank's copy
+       is set. A new assertion fails any request that meets the bank's copy
+       at 0.
+     - ``core_access_held``, seen to fail on a mutant that never returns the
+       banks
+   * - DR-50
+     - ``A_BIST_MEN`` is taken from the port's select alone, without
+       ``A_BIST_EN``, once the select leaves from a register.
+     - minor
+     - a select comes only while ``bist_active`` was high at the port, which
+       rises two edges after ``A_BIST_EN`` and falls two edges before it, so
+       the dropped term was always 1. An assertion states it.
+     - ``bist_select_enabled``, seen to fail on a mutant that holds
+       ``bist_enable`` low until the active state
+   * - DR-51
+     - The search's copies of the tile's number, count, last flag and
+       configuration are taken one edge after the passes start, so they rely
+       on the loader keeping those fields for a cycle.
+     - minor
+     - the loader changes them only at a tile's first beat, which needs
+       ``load_allowed`` three edges earlier, and ``load_allowed`` is 0 from
+       the wait state to the drain, at least eleven cycles. An assertion
+       checks the fields at the copy.
+     - ``tile_fields_held``, seen to fail when the simulation forces the
+       tile number at the copy; a mutant that lets tiles open during the
+       wait fails the bench on other checks but did not hit the copy's edge
+       in seven runs
+   * - DR-52
+     - The sign-off bench compiles the RTL without its assertions, so the
+       macros' switch check, the network's bank check and the new
+       assertions above were never run by it.
+     - serious
+     - every run of the derivative's bench runs again in the four-state
+       simulator, which stops on any failed assertion, in CI and in the
+       release run. The released two-lane block is not rerun this way.
+     - ``make x4-assertions``, seen to fail on the mutant of DR-49
+   * - DR-53
+     - With the selects decoded ahead of the port registers, the BIST inputs
+       reach logic before a register, so the placer can pull that logic
+       away from the pins toward the banks and make the pin wires the long
+       nets.
+     - minor
+     - the BIST port's input registers and their decode are fenced in the
+       north region under the BIST pins.
+     - ``make x4-units``
