@@ -53,13 +53,19 @@ $(PLACE)/swd.def: $(PLACE)/inputs.sha
 # LAYOUT
 # The clock tree, routing, the ECO step (the flow's fill stage), the final report and the GDS
 # continue in the placement's work folder. The flow keeps no record of its settings, so the
-# later stages are cleared first.
+# later stages are cleared first. With GDS_WITHOUT_DATES=1 the GDS is written again without its
+# dates, so that a rebuild gives the same file; the released base keeps the merge's own GDS.
 $(FINAL)/swd.gds: $(BUILD)/layout.sha
 	$(ORFS) clean_cts clean_route clean_finish > /dev/null
 	$(ORFS) finish > $(PLACE)/layout.log 2>&1 || { tail -30 $(PLACE)/layout.log; exit 1; }
 	mkdir -p $(FINAL)
 	cp $(ORFS_RESULTS)/6_final.def $(FINAL)/swd.def
+ifeq ($(GDS_WITHOUT_DATES),1)
+	klayout -zz -r scripts/gds_without_dates.py -rd input=$(ORFS_RESULTS)/6_final.gds -rd output=$(FINAL)/swd.gds \
+	    > $(PLACE)/gds.log 2>&1 || { tail -5 $(PLACE)/gds.log; exit 1; }
+else
 	cp $(ORFS_RESULTS)/6_final.gds $(FINAL)/swd.gds
+endif
 
 # EQUIVALENCE
 # The checker refuses links and inputs in its own folder, so it runs in the real build folder

@@ -7,7 +7,7 @@ X4_SRC = $(X4)/src
 X4_PATCHES = eco/rtl.patch eco/tb.patch x4/rtl.patch x4/tb.patch
 X4_RTL = $(addprefix $(X4_SRC)/,$(RTL))
 X4_SCRIPTS = flow/config.mk $(sort $(wildcard x4/*.tcl))
-X4_MAKE = $(MAKE) --no-print-directory BUILD=$(X4) RTL="$(X4_RTL)" FLOW_CONFIG=x4/config.mk \
+X4_MAKE = $(MAKE) --no-print-directory BUILD=$(X4) RTL="$(X4_RTL)" FLOW_CONFIG=x4/config.mk GDS_WITHOUT_DATES=1 \
     FLOW_SCRIPTS="$(X4_SCRIPTS)" SIGNOFF_CONFIG=signoff/swd_x4.toml \
     FLOOR_CONFIG=$(X4)/flow_config.mk FLOOR_PACKAGE=$(X4_SRC)/rtl/swd_pkg.sv
 
@@ -56,3 +56,32 @@ x4-ci: x4-sources
 	$(X4_MAKE) equivalence
 	$(X4_MAKE) early
 	$(X4_MAKE) check-floorplan
+
+# ASSERTIONS
+# The sign-off bench runs without the design's assertions, so every run of the derivative's bench
+# runs again in the four-state simulator, which stops on a failed assertion. The clock gate and
+# tie cells are the start check's own models, since the kit's gate delays the gated clock by a
+# delta and its registers then take new data.
+X4_ASSERT = $(X4)/assertions
+X4_ASSERT_SIM = poppy sim --threads 1 --build-threads 2 -nospecify --timescale 1ns/1ps
+X4_ASSERT_MODELS = $(X4_ASSERT)/clock_gate.v $(X4_ASSERT)/tie_cells.v \
+    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v
+
+.PHONY: x4-assertions
+x4-assertions: x4-sources
+	rm -rf $(X4_ASSERT)
+	mkdir -p $(X4_ASSERT)
+	python3 scripts/activity.py harness --out $(X4_ASSERT)
+	python3 -c 'import json; print("\n".join(json.load(open("$(X4_SRC)/design.json"))["bench"]["plusargs"]))' > $(X4_ASSERT)/runs.txt
+	@failed=0; while read -r run; do \
+	    log=$(X4_ASSERT)/$$(echo $$run | tr ' +=' '_..').log; \
+	    echo "$(X4_ASSERT_SIM) --top swd_tb $(X4_ASSERT_MODELS) $(X4_RTL) $(X4_SRC)/tb/swd_tb.sv $$run > $$log 2>&1"; \
+	done < $(X4_ASSERT)/runs.txt > $(X4_ASSERT)/commands.txt; \
+	xargs -P $(NUM_CORES) -I{} sh -c '{}' < $(X4_ASSERT)/commands.txt; \
+	while read -r run; do \
+	    log=$(X4_ASSERT)/$$(echo $$run | tr ' +=' '_..').log; \
+	    if grep -q '^BENCH PASS' $$log && ! grep -q 'assertion failed' $$log; then echo "$$run: pass"; \
+	    else failed=$$((failed + 1)); echo "$$run: FAIL"; grep -m 3 -A1 -E 'assertion failed|^ERROR' $$log; fi; \
+	done < $(X4_ASSERT)/runs.txt; \
+	echo "ASSERTIONS: $$failed of $$(wc -l < $(X4_ASSERT)/runs.txt) runs failed"; test $$failed -eq 0
