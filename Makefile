@@ -46,7 +46,8 @@ $(PLACE)/inputs.sha: $(SYNTH)/swd.v FORCE
 	$(call stamp,$(SYNTH)/swd.v $(SYNTH)/swd_flow.sdc $(FLOW_CONFIG) $(PLACE_SCRIPTS) $(FLOW_SCRIPTS) tools/tools.mk,$(TOOL_VERSIONS))
 
 $(BUILD)/layout.sha: $(PLACE)/swd.def FORCE
-	$(call stamp,$(PLACE)/swd.def $(FLOW_CONFIG) $(LAYOUT_SCRIPTS) $(FLOW_SCRIPTS) tools/tools.mk,$(TOOL_VERSIONS))
+	$(call stamp,$(PLACE)/swd.def $(FLOW_CONFIG) $(LAYOUT_SCRIPTS) $(FLOW_SCRIPTS) tools/tools.mk \
+	    $(if $(filter 1,$(GDS_WITHOUT_DATES)),scripts/gds_without_dates.py),$(TOOL_VERSIONS))
 
 $(BUILD)/early.sha: $(PLACE)/swd.def FORCE
 	$(call stamp,$(PLACE)/swd.def constraints/swd_func.sdc constraints/swd_shift.sdc $(SIGNOFF_CONFIG) $(wildcard design.json),)
@@ -120,7 +121,8 @@ runs/global_route_map.png: $(FINAL)/swd.def $(FINAL)/swd.gds flow/picture_spares
 # SIGN-OFF
 # The three levels are built, the base, its revision 2 ECO and the four-lane derivative, and
 # signed off side by side. The runs log to files and only their last lines are printed. The
-# project's own checks of each layout follow, and all six must pass.
+# project's own checks of each layout follow, then the derivative's bench with the design's
+# assertions, and all seven must pass.
 SIGNOFF_JOBS ?= 5
 SIGNOFF_LEVELS = swd swd_rev2 swd_x4
 OWN_CHECK_TARGETS = swd:own-checks swd_rev2:own-checks-eco swd_x4:own-checks-x4
@@ -137,12 +139,14 @@ signoff: $(FINAL)/swd.gds eco x4-layout
 	for level in $(SIGNOFF_LEVELS); do \
 	    echo "$$level:"; grep -E '^(spares:|LAYOUT CHECK|CLOCK CHECK|SCAN|XCHECK|RTL:|netlist:|IDLE|START|REVISION|OWN)' build/signoff/own_$$level.log; \
 	done; \
-	echo "SIGNOFF TARGET: $$failed of 6 runs failed"; test $$failed -eq 0
+	$(MAKE) --no-print-directory x4-assertions > build/signoff/x4_assertions.log 2>&1 || failed=$$((failed + 1)); \
+	grep '^ASSERTIONS' build/signoff/x4_assertions.log; \
+	echo "SIGNOFF TARGET: $$failed of 7 runs failed"; test $$failed -eq 0
 
 # UNITS AND CHANNEL CROSSINGS OF THE DERIVATIVE
 # A report for the floorplan record: where each unit stands on the placed layout, and which long
 # nets across the channel have logic at an end. It fails while any has; the specification lists
-# the eight control and BIST nets that still do.
+# the nets that still do.
 x4-units:
 	python3 scripts/unit_floorplan.py $(X4)/place/swd.def
 
@@ -188,10 +192,11 @@ test-rev2: eco-sources
 	signoff run -j $(NUM_CORES) signoff/swd_rev2.toml --early build/swd_rev2/synth/swd.v --out build/swd_rev2/signoff_early \
 	    > build/swd_rev2/early.log 2>&1; status=$$?; tail -3 build/swd_rev2/early.log; test $$status -eq 0
 
-# The four-lane derivative's bench, and its flow through placement with the equivalence proof, the
-# early sign-off and the floorplan check.
+# The four-lane derivative's bench, its bench again with the design's assertions, and its flow
+# through placement with the equivalence proof, the early sign-off and the floorplan check.
 test-x4: x4-sources
 	signoff run -j $(NUM_CORES) signoff/swd_x4.toml --only lock,design,bench --out $(X4)/signoff_bench
+	$(MAKE) --no-print-directory x4-assertions
 	$(MAKE) --no-print-directory x4-ci
 
 include tools/own_checks.mk

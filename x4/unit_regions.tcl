@@ -175,4 +175,51 @@ if {$rows > $limit_rows} {
     set rows $limit_rows
 }
 set band_top [expr {$band_bottom + $rows * $row_height}]
+# The BIST read select's bank number comes from the last stage of the port's read pipeline, which
+# loads nothing else, so that stage stands in the band with the select.
+foreach inst [cells_under "u_bist/read_bank"] {
+    if {[regexp {^u_bist/read_bank\[([0-9]+)\]} [plain [$inst getName]] -> bit] && $bit >= 6} {
+        lappend selects $inst
+    }
+}
 fence selects $selects [list [list $left $band_bottom $right $band_top]]
+
+# BIST INPUTS
+# The BIST port's input registers, with the decode in front of them, stand in the north region
+# under their pins, so that every wire from a BIST pin is short and the bank and set selects leave
+# for both rows from registers. The fence is filled to half the placement density.
+set bist_inputs {}
+set bist_pins {}
+foreach inst [cells_under "u_bist/"] {
+    if {[[$inst getMaster] isSequential] && [regexp {^u_bist/(port_|bank_select|set_select|read_taken)} [plain [$inst getName]]]} {
+        lappend bist_inputs $inst
+        lappend bist_pins [$inst findITerm D]
+    }
+}
+foreach inst [fanin_logic $bist_pins] {
+    if {[string match "u_bist/*" [plain [$inst getName]]]} {
+        lappend bist_inputs $inst
+    }
+}
+set north 0
+set top_macros {}
+foreach entry $banks {
+    lassign $entry name macro pin_y
+    if {$pin_y <= [[$macro getBBox] yMin]} {
+        set north [expr {max($north, [[$macro getBBox] yMax] + $halo)}]
+        lappend top_macros [list [[$macro getBBox] xMin] [[$macro getBBox] xMax]]
+    }
+}
+set top_macros [lsort -integer -index 0 $top_macros]
+foreach y $row_bottoms {
+    if {$y >= $north} {
+        set north_bottom $y
+        break
+    }
+}
+# The pins are placed later, above the gap between the first two macros of the top row.
+set gap_centre [expr {([lindex $top_macros 0 1] + [lindex $top_macros 1 0]) / 2}]
+set core [$block getCoreArea]
+set north_height [expr {[$core yMax] - $north_bottom}]
+set width [expr {max(int(ceil([area_of $bist_inputs] / $density / $north_height / 0.5)), 100 * [$block getDbUnitsPerMicron])}]
+fence bist_inputs $bist_inputs [list [list [expr {$gap_centre - $width / 2}] $north_bottom [expr {$gap_centre + $width / 2}] [$core yMax]]]
