@@ -122,7 +122,7 @@ runs/global_route_map.png: $(FINAL)/swd.def $(FINAL)/swd.gds flow/picture_spares
 # The three levels are built, the base, its revision 2 ECO and the four-lane derivative, and
 # signed off side by side. The runs log to files and only their last lines are printed. The
 # project's own checks of each layout follow, then the derivative's bench with the design's
-# assertions, and all seven must pass.
+# assertions and the check of its channel crossings, and all eight must pass.
 SIGNOFF_JOBS ?= 5
 SIGNOFF_LEVELS = swd swd_rev2 swd_x4
 OWN_CHECK_TARGETS = swd:own-checks swd_rev2:own-checks-eco swd_x4:own-checks-x4
@@ -141,12 +141,13 @@ signoff: $(FINAL)/swd.gds eco x4-layout
 	done; \
 	$(MAKE) --no-print-directory x4-assertions > build/signoff/x4_assertions.log 2>&1 || failed=$$((failed + 1)); \
 	grep '^ASSERTIONS' build/signoff/x4_assertions.log; \
-	echo "SIGNOFF TARGET: $$failed of 7 runs failed"; test $$failed -eq 0
+	$(MAKE) --no-print-directory x4-units > build/signoff/x4_units.log 2>&1 || failed=$$((failed + 1)); \
+	grep -E '^(PASS|FAIL)' build/signoff/x4_units.log; \
+	echo "SIGNOFF TARGET: $$failed of 8 runs failed"; test $$failed -eq 0
 
 # UNITS AND CHANNEL CROSSINGS OF THE DERIVATIVE
 # A report for the floorplan record: where each unit stands on the placed layout, and which long
-# nets across the channel have logic at an end. It fails while any has; the specification lists
-# the nets that still do.
+# nets across the channel have logic at an end. It fails while any has.
 x4-units:
 	python3 scripts/unit_floorplan.py $(X4)/place/swd.def
 
@@ -193,11 +194,13 @@ test-rev2: eco-sources
 	    > build/swd_rev2/early.log 2>&1; status=$$?; tail -3 build/swd_rev2/early.log; test $$status -eq 0
 
 # The four-lane derivative's bench, its bench again with the design's assertions, and its flow
-# through placement with the equivalence proof, the early sign-off and the floorplan check.
+# through placement with the equivalence proof, the early sign-off, the floorplan check and the
+# check of its channel crossings.
 test-x4: x4-sources
 	signoff run -j $(NUM_CORES) signoff/swd_x4.toml --only lock,design,bench --out $(X4)/signoff_bench
 	$(MAKE) --no-print-directory x4-assertions
 	$(MAKE) --no-print-directory x4-ci
+	$(MAKE) --no-print-directory x4-units > $(X4)/units.log 2>&1; status=$$?; grep -E '^(PASS|FAIL)' $(X4)/units.log; test $$status -eq 0
 
 include tools/own_checks.mk
 

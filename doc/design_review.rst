@@ -641,6 +641,10 @@ and BIST nets across the channel from registers was reviewed before its layout
        away from the pins toward the banks and make the pin wires the long
        nets.
      - minor
-     - the BIST port's input registers and their decode are fenced in the
-       north region under the BIST pins.
+     - the check of the channel crossings runs on every layout, and on the
+       final one the decode stands within half the channel of the pins. A
+       fence under the pins in the north region stopped the placement check
+       at sign-off, which cannot read a fence above the macro row, and a
+       fence at the top of the channel left more failing nets, so neither
+       was kept.
      - ``make x4-units``

@@ -792,6 +792,8 @@ differs:
   revision field starts again at 0x0 on the new base, through the same four
   tie pairs.
 - The DR-33 flag on ``clk_reg`` (below).
+- Control and BIST nets cross the channel from registers to registers
+  (below, changes after the freeze). No port sees a change.
 - Its own outline, unit regions, spare grid and a free Metal2 track at every
   revision pair.
 
@@ -808,6 +810,65 @@ RTL freeze
 
 The derivative's RTL is frozen at commit 68fbaaf (``x4/rtl.patch`` as it
 stands there). The outline below is fixed from the synthesis at that commit.
+
+Changes after the freeze
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+At the freeze the check of the channel crossings (``make x4-units`` on the
+placed layout) failed on eight control and BIST nets that crossed the channel
+with logic at an end, one of them twice. Commit 40e6eb7 takes each across
+from a register to registers. The changes keep every port's timing, the BIST
+latency of four edges and the outline. They add 28 flops, and synthesis gives
+37,134 cells against 37,212 at the freeze.
+
+.. list-table:: Crossings changed after the freeze
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - net at the freeze
+     - logic at an end
+     - change
+   * - ``bist_enable``, sequencer to all eight banks
+     - each bank's clock-gate enable, and the register's own hold term in
+       the sequencer
+     - the sequencer sets it from its state two edges ahead of
+       ``A_BIST_EN`` with no hold term, and each bank takes it into a
+       register of its own on the free clock (DR-48)
+   * - ``core_access``, a decode of the sequencer's state, to all eight banks
+     - the decode at the source, and each bank's request gate
+     - a register in the sequencer holds the next state's decode, and each
+       bank takes it into a register of its own; the bank's copy returns one
+       edge later after BIST, which no request can reach (DR-49)
+   * - BIST port write and read enables, port registers to the stages in
+       banks 1 and 5
+     - the stages' enable feedback, and the read return's gate in the port
+     - the stages take both enables at every edge, and the read return
+       starts from a register of its own, ``read_taken``
+   * - the BIST access decode and the select of bank 6 (the one path that
+       crossed twice)
+     - the decode behind the port registers, and each bank's
+       ``A_BIST_MEN`` gate
+     - the bank and set selects are decoded from the pins into registers
+       in the same cycle as before, and ``A_BIST_MEN`` takes the select alone
+       (DR-50, DR-53)
+   * - the sequencer's tile start, to the clock gates of the search's copies
+       of the tile's number, count, last flag and configuration
+     - the tile start's decode at the source
+     - the copies are taken one edge later from a register,
+       ``tile_started``; the loader keeps those fields until the engine
+       drains (DR-51)
+   * - ``bist_active``, to the port, the register file's status and the
+       sequencer
+     - the sequencer's hold term and the status compare
+     - the port has a register of its own; a second register with the same
+       input, ``bist_active_copy``, serves the BIST port, the status word
+       and the sequencer
+
+Each reliance above has an assertion in the RTL: ``core_access_held`` and
+``bist_select_enabled`` in every bank and ``tile_fields_held`` in the
+sequencer. The sign-off bench runs without assertions, so
+``make x4-assertions`` runs every run of the derivative's bench again in the
+four-state simulator, which stops on any failed assertion (DR-52).
 
 Schedule at four lanes
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -963,9 +1024,10 @@ near both rows. Every bank still has its own write register and source select
 (DR-37); the select logic shared by banks k and k+4 stands in the band, and
 only the registers stand at the pins. The engine, the loader, the peak search
 and the fit are left to the placer around the band. In the layout the
-butterfly and its three multipliers take the lower half of the channel, the
-peak search and the loader the upper half, and the fit unit the north region
-and the top of the channel.
+butterfly and its three multipliers take the east of the lower half of the
+channel, the peak search its west, the loader and the sequencer the middle,
+the register file the west end, and the fit unit the north region and the top
+of the channel.
 
 .. list-table:: Unit regions (exclusive, placed before the first global placement)
    :header-rows: 1
@@ -975,23 +1037,24 @@ and the top of the channel.
      - rows
      - y (um)
    * - banks 0, 2 and 3 (set A)
-     - 179 each
+     - 180 each
      - 8
      - 975.24 to 1,005.48
    * - bank 1, with the BIST stage of set A
-     - 356
+     - 350
      - 16
      - 945.00 to 1,005.48
    * - banks 4, 6 and 7 (set B)
-     - 179 each
+     - 180 to 181
      - 8
      - 215.46 to 245.70
    * - bank 5, with the BIST stage of set B
-     - 356
+     - 350
      - 16
      - 215.46 to 275.94
-   * - network and BIST read selects
-     - 3,047
+   * - network and BIST read selects, with the last stage of the BIST read
+       bank number
+     - 3,055
      - 7
      - 597.24 to 623.70
 
@@ -1007,14 +1070,19 @@ full. Without the regions 52 of 284 long nets had an end off a register
 (mostly read data of set B, whose selects sat up to 84 um off the middle), and
 bank 7's write registers stood 1,161 um from their pins on average; with them
 every read and write crossing goes register to register, and a bank's write
-registers stand 46 to 170 um from their pins. Eight control and BIST nets
-still break the rule, because they reach both rows with logic at their far
-ends: the sequencer's ``bist_enable`` and ``core_access`` to all eight banks,
-the BIST port's write and read enables to the stages in banks 1 and 5, two
-nets of the sequencer, ``bist_active`` into the register file and the BIST
-bank decode into bank 6 (the one path that crosses twice). Their timing is
-met; a copy of each in both halves would need RTL outside the four-lane
-branches, so they stay listed.
+registers stand 46 to 170 um from their pins. At the freeze eight control
+and BIST nets still broke the rule, because they reached both rows or a pin
+with logic at their far ends. The changes after the freeze (above) take them
+across from registers, and the last stage of the BIST read bank number, which
+drives only the BIST read select, stands in the band with it. On the layout
+every long net then runs register to register and none crosses twice. The
+rule is held by the placer's choices as well as by the regions: the units
+other than the banks and the selects are left to the placer, and layouts of
+the same netlist with other fences left from 1 to 86 long nets with an end
+off a register, mostly inside the fit or the peak search where the placer
+spread them across the middle line, or could not finish global routing
+(runs/x4_crossings.rst). The check runs in CI and in the sign-off target on
+every layout of the derivative.
 
 Spares, revision pairs and grid of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
