@@ -46,21 +46,21 @@ swd_rev2,wire_length_um,2.91336e+06
 swd_x4,bench_bank_stalls,0
 swd_x4,bench_busy_end_ns,218575
 swd_x4,bench_busy_start_ns,110041
-swd_x4,bench_fit_cycles,20609
-swd_x4,bench_idle_end_ns,2.50081e+06
-swd_x4,bench_idle_start_ns,2.48081e+06
+swd_x4,bench_fit_cycles,25609
+swd_x4,bench_idle_end_ns,5.21427e+06
+swd_x4,bench_idle_start_ns,5.19427e+06
 swd_x4,bench_lanes,4
 swd_x4,bench_tile_cycles,4168
 swd_x4,cell_area_um2,811554
 swd_x4,core_area_um2,2.52742e+06
 swd_x4,die_area_um2,3.00642e+06
-swd_x4,excepted_endpoints,4538
+swd_x4,excepted_endpoints,4594
 swd_x4,exceptions,16
 swd_x4,hold_slack_ns,0.04248
 swd_x4,max_delays_ns,48.68
 swd_x4,period_ns,8.68
-swd_x4,power_mw,29.8544
+swd_x4,power_mw,34.1238
 swd_x4,setup_slack_ns,0.645335
 swd_x4,synth_cells,37204
 swd_x4,timed_endpoints,32564
-swd_x4,wire_length_um,3.71954e+06
+swd_x4,wire_length_um,3.88299e+06
