@@ -466,8 +466,9 @@ and BIST nets across the channel from registers was reviewed before its layout
      - serious
      - the specification gives the shortest push at which the tile period
        holds at four lanes, and where the wait falls for shorter pushes.
-     - back-to-back pushes of three, four and five tiles in the sustained run,
-       tile period and fits against the model
+     - back-to-back pushes of three, four and five tiles at 16 bins and of
+       five and six tiles at the full band of 24 in the sustained run, tile
+       period and fits against the model
    * - DR-39
      - Release 1.2 signed off with the one-cycle fall of ``cfg_pending`` after
        ``rst_core_n`` alone (DR-33), so a bench that passes on 1.2 passes

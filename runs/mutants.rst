@@ -50,6 +50,12 @@ logic, and runs every bench run on each (eleven at first, fifteen now). The bars
      - 17 of 20
      - 96.2%
      - 92.5%
+   * - ``swd_x4`` of release 1.3 (channel crossings from registers, the
+       full-band case and pushes)
+     - 27 of 30
+     - 17 of 20
+     - 96.2%
+     - 92.5%
 
 Survivors answered with a better test:
 
@@ -82,6 +88,14 @@ Survivors answered with a better test:
   with the model's spectrum (``tests/cases/limits.spectrum.hex``); 58 and 788
   words differ. The check accepts the spectrum in either set, since the
   specification does not fix which set a tile ends in after BIST.
+
+- ``swd_x4`` of release 1.3: bank 1's request stuck on in its ``A_MEN``
+  term. The macro then sees ``A_MEN`` in idle cycles with neither ``A_REN``
+  nor ``A_WEN``, which changes no port in the sign-off bench, and that bench
+  is compiled without the design's assertions. ``make x4-assertions`` runs
+  the bench with them, and the macro's switch check
+  (``bist_switch_quiet``) fails in ``test=bist`` on this mutant. The sign-off
+  draw still counts it as a survivor.
 
 Survivors that no port can show, kept as listed weaknesses (the first two from
 the idle-power RTL's draw, the rest from earlier draws):
