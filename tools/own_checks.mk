@@ -14,6 +14,8 @@ OWN_NETLIST ?= $(OWN_LAYOUT)/swd.v
 OWN_THREADS ?= 2
 OWN_LEAD_SLOW ?= 0.6
 OWN_LEAD_FAST ?= 0.3
+# The core clock period of the netlist runs, so that activity per second is the level's own.
+OWN_PERIOD ?= 8.68
 
 POPPY ?= poppy
 OPENROAD ?= openroad
@@ -28,7 +30,7 @@ OWN_TYPICAL_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V
 OWN_SIM = $(POPPY) sim --threads 1 --build-threads $(OWN_THREADS) -nospecify --timescale 1ns/1ps
 OWN_OPENROAD = $(OPENROAD) -no_splash -threads $(OWN_THREADS) -exit
 
-.PHONY: own-checks own-checks-eco own-checks-x4 own-revision own-layout own-clocks own-scan own-xcheck own-power own-start
+.PHONY: own-checks own-checks-eco own-checks-x4 own-checks-x128 own-revision own-layout own-clocks own-scan own-xcheck own-power own-start
 
 # Every check runs, and the last line counts the failures.
 OWN_STEPS = layout clocks scan xcheck power start
@@ -66,6 +68,19 @@ own-checks-x4:
 	$(MAKE) --no-print-directory own-checks BUILD=$(X4) OWN=$(OWN_X4) RTL="$(X4_RTL)" OWN_TB=$(X4_SRC)/tb \
 	    FLOW_CONFIG=x4/config.mk OWN_CONFIG=$(X4)/flow_config.mk OWN_SPARE_FLOPS=66 OWN_STEPS="$(OWN_STEPS) revision"
 
+# OWN CHECKS OF THE SPEED GRADE
+# The four-lane part's checks on the grade's layout, with its constraints and clock period. Its
+# folder is OWN when given on the command line, else OWN_X128.
+OWN_X128 ?= $(if $(filter command line,$(origin OWN)),$(OWN),build/own_x4_128)
+
+own-checks-x128:
+	@for input in $(X128)/final/swd.def $(X128)/place/swd.def $(X128)/synth/swd.v $(X128_SRC)/tb/swd_tb.sv $(X128)/flow_config.mk; do \
+	    test -f $$input || { echo "OWN CHECKS FAIL: no $$input, the grade is not built (make x128-layout)"; exit 1; }; \
+	done
+	$(MAKE) --no-print-directory own-checks BUILD=$(X128) OWN=$(OWN_X128) RTL="$(X128_RTL)" OWN_TB=$(X128_SRC)/tb \
+	    FLOW_CONFIG=x4_128/config.mk OWN_CONFIG=$(X128)/flow_config.mk OWN_SPARE_FLOPS=66 OWN_STEPS="$(OWN_STEPS) revision" \
+	    FUNC_SDC=$(X128_SDC) OWN_PERIOD=$(X128_PERIOD)
+
 # FREE METAL2 AT THE REVISION PAIRS
 # Only the derivative keeps a track free at each pair (DR-35), so only its own checks run this.
 own-revision:
@@ -97,11 +112,11 @@ own-layout: $(OWN_LAYOUT)/swd.spef
 # PORT REGISTER SKEW AND SRAM CLOCK
 # Functional ports and the SRAM clock in func, the chain ends in shift.
 own-clocks: $(OWN_LAYOUT)/swd.spef
-	CLOCK_DEF=$(OWN_LAYOUT)/swd.def CLOCK_SPEF=$(OWN_LAYOUT)/swd.spef CLOCK_NAMES=$(OWN_LAYOUT)/names.txt CLOCK_SDC=constraints/swd_func.sdc \
+	CLOCK_DEF=$(OWN_LAYOUT)/swd.def CLOCK_SPEF=$(OWN_LAYOUT)/swd.spef CLOCK_NAMES=$(OWN_LAYOUT)/names.txt CLOCK_SDC=$(FUNC_SDC) \
 	CLOCK_PORTS="trk_* res_* reg_* bist_*" CLOCK_SRAM=1 CLOCK_LEAD_SLOW=$(OWN_LEAD_SLOW) CLOCK_LEAD_FAST=$(OWN_LEAD_FAST) \
 	    $(OWN_OPENROAD) scripts/clock_checks.tcl > $(OWN)/clocks_func.log 2>&1; status=$$?; \
 	    grep -E '^(PASS|FAIL|CLOCK CHECK)' $(OWN)/clocks_func.log || tail -5 $(OWN)/clocks_func.log; test $$status -eq 0
-	CLOCK_DEF=$(OWN_LAYOUT)/swd.def CLOCK_SPEF=$(OWN_LAYOUT)/swd.spef CLOCK_NAMES=$(OWN_LAYOUT)/names.txt CLOCK_SDC=constraints/swd_shift.sdc \
+	CLOCK_DEF=$(OWN_LAYOUT)/swd.def CLOCK_SPEF=$(OWN_LAYOUT)/swd.spef CLOCK_NAMES=$(OWN_LAYOUT)/names.txt CLOCK_SDC=$(SHIFT_SDC) \
 	CLOCK_PORTS="scan_in* scan_out*" CLOCK_SRAM=0 \
 	    $(OWN_OPENROAD) scripts/clock_checks.tcl > $(OWN)/clocks_shift.log 2>&1; status=$$?; \
 	    grep -E '^(PASS|FAIL|CLOCK CHECK)' $(OWN)/clocks_shift.log || tail -5 $(OWN)/clocks_shift.log; test $$status -eq 0
@@ -131,7 +146,7 @@ own-xcheck:
 # cell models hold primitives that this simulator does not take, so the cells come from Liberty.
 OWN_POWER = $(OWN)/power
 OWN_GATES = $(OWN_POWER)/obj/swd_gates
-OWN_WORKLOAD = $(OWN_GATES) +test=workload +period_ns=8.68 +verilator+rand+reset+2
+OWN_WORKLOAD = $(OWN_GATES) +test=workload +period_ns=$(OWN_PERIOD) +verilator+rand+reset+2
 
 $(OWN_POWER)/cells.v: $(OWN_TYPICAL_LIB)
 	mkdir -p $(OWN_POWER)
@@ -157,7 +172,7 @@ own-power: $(OWN_GATES)
 	    grep -q '^WINDOW' $(OWN_POWER)/$$window.log || { tail -3 $(OWN_POWER)/$$window.log; exit 1; }; \
 	done
 	python3 scripts/idle_power.py --log $(OWN_POWER)/workload.log --saif $(OWN_POWER) \
-	    --def $(OWN_LAYOUT)/swd.def --spef $(OWN_LAYOUT)/swd.spef --sdc constraints/swd_func.sdc \
+	    --def $(OWN_LAYOUT)/swd.def --spef $(OWN_LAYOUT)/swd.spef --sdc $(FUNC_SDC) \
 	    --scope activity_window/bench/dut --work $(OWN_POWER)
 
 # RANDOM START
@@ -177,7 +192,7 @@ $(OWN_RTL_BENCH): $(RTL) $(OWN_TB)/swd_tb.sv scripts/activity.py
 
 own-start: $(OWN_RTL_BENCH) $(OWN_GATES)
 	@failed=0; for seed in $(OWN_START_SEEDS); do \
-	    start="+test=start +period_ns=8.68 +verilator+rand+reset+2 +verilator+seed+$$seed"; \
+	    start="+test=start +period_ns=$(OWN_PERIOD) +verilator+rand+reset+2 +verilator+seed+$$seed"; \
 	    $(OWN_RTL_BENCH) $$start > $(OWN_START)/rtl_$$seed.log 2>&1; \
 	    grep -q '^BENCH PASS' $(OWN_START)/rtl_$$seed.log || { failed=$$((failed + 1)); echo "seed $$seed RTL: fail"; }; \
 	    $(OWN_GATES) $$start > $(OWN_START)/gates_$$seed.log 2>&1; \
@@ -193,7 +208,7 @@ own-start: $(OWN_RTL_BENCH) $(OWN_GATES)
 clock-branches: $(OWN_LAYOUT)/swd.spef
 	rm -f $(OWN)/clock_branches.txt
 	BRANCH_DEF=$(OWN_LAYOUT)/swd.def BRANCH_SPEF=$(OWN_LAYOUT)/swd.spef BRANCH_NAMES=$(OWN_LAYOUT)/names.txt \
-	BRANCH_SDC=constraints/swd_func.sdc $(OWN_OPENROAD) scripts/clock_branches.tcl > $(OWN)/clock_branches.log 2>&1; status=$$?; \
+	BRANCH_SDC=$(FUNC_SDC) $(OWN_OPENROAD) scripts/clock_branches.tcl > $(OWN)/clock_branches.log 2>&1; status=$$?; \
 	    grep -E '^(FAIL|CLOCK BRANCHES)' $(OWN)/clock_branches.log || tail -5 $(OWN)/clock_branches.log; test $$status -eq 0
 	sed -n '/^branch /,$$p' $(OWN)/clock_branches.log > $(OWN)/clock_branches.txt
 	cat $(OWN)/clock_branches.txt

@@ -48,7 +48,7 @@ views: $(VIEWS_DIR)/SHA256SUMS
 
 $(VIEWS_DIR).sha: FORCE
 	@test -f $(VIEWS_FINAL)/swd.def -a -f $(VIEWS_FINAL)/swd.gds || { echo "No final layout in $(VIEWS_FINAL)"; exit 1; }
-	$(call stamp,$(VIEWS_FINAL)/swd.def $(VIEWS_FINAL)/swd.gds constraints/swd_func.sdc constraints/swd_shift.sdc \
+	$(call stamp,$(VIEWS_FINAL)/swd.def $(VIEWS_FINAL)/swd.gds $(FUNC_SDC) $(SHIFT_SDC) \
 	    tools/views.tcl tools/views.mk scripts/port_timing.tcl scripts/resolve_sdc.py \
 	    $(wildcard $(VIEWS_SIGNOFF)/report.json),$(TOOL_VERSIONS) $(VIEWS_COMMIT))
 
@@ -78,12 +78,13 @@ $(VIEWS_DIR)/SHA256SUMS: $(VIEWS_DIR).sha
 # Each mode is timed at each corner under its own constraints, which source sign-off's sdc.tcl.
 # That session gives the clock arrival at every register, and the views' constraints then hold
 # the resolved budgets and stand alone.
-	$(call views_timing,reference_func_slow,slow,constraints/swd_func.sdc,1,$(VIEWS_DIR)/swd.v,swd,$(VIEWS_DIR)/swd_slow.spef)
-	$(call views_timing,reference_func_fast,fast,constraints/swd_func.sdc,1,$(VIEWS_DIR)/swd.v,swd,$(VIEWS_DIR)/swd_fast.spef)
-	$(call views_timing,reference_shift_slow,slow,constraints/swd_shift.sdc,1,$(VIEWS_DIR)/swd.v,swd,$(VIEWS_DIR)/swd_slow.spef)
-	$(call views_timing,reference_shift_fast,fast,constraints/swd_shift.sdc,1,$(VIEWS_DIR)/swd.v,swd,$(VIEWS_DIR)/swd_fast.spef)
+	$(call views_timing,reference_func_slow,slow,$(FUNC_SDC),1,$(VIEWS_DIR)/swd.v,swd,$(VIEWS_DIR)/swd_slow.spef)
+	$(call views_timing,reference_func_fast,fast,$(FUNC_SDC),1,$(VIEWS_DIR)/swd.v,swd,$(VIEWS_DIR)/swd_fast.spef)
+	$(call views_timing,reference_shift_slow,slow,$(SHIFT_SDC),1,$(VIEWS_DIR)/swd.v,swd,$(VIEWS_DIR)/swd_slow.spef)
+	$(call views_timing,reference_shift_fast,fast,$(SHIFT_SDC),1,$(VIEWS_DIR)/swd.v,swd,$(VIEWS_DIR)/swd_fast.spef)
 	for mode in func shift; do \
-	    python3 scripts/resolve_sdc.py --sdc constraints/swd_$$mode.sdc \
+	    sdc=$(FUNC_SDC); test $$mode = shift && sdc=$(SHIFT_SDC); \
+	    python3 scripts/resolve_sdc.py --sdc $$sdc \
 	        --arrivals slow=$(VIEWS_WORK)/reference_$${mode}_slow.tsv fast=$(VIEWS_WORK)/reference_$${mode}_fast.tsv \
 	        --stamp "Commit $(VIEWS_COMMIT). Layout and sign-off run: see swd_views.txt and SHA256SUMS." \
 	        --out $(VIEWS_DIR)/swd_$$mode.sdc || exit 1; \
@@ -93,7 +94,7 @@ $(VIEWS_DIR)/SHA256SUMS: $(VIEWS_DIR).sha
 # The models' constraints are the functional ones without set_driving_cell, because the model
 # writer adds the driver of the clock port to every arc. Shift mode has no model: the chip times
 # it flat, with the netlist, the SPEF and swd_shift.sdc.
-	python3 scripts/resolve_sdc.py --sdc constraints/swd_func.sdc --no-drivers \
+	python3 scripts/resolve_sdc.py --sdc $(FUNC_SDC) --no-drivers \
 	    --arrivals slow=$(VIEWS_WORK)/reference_func_slow.tsv fast=$(VIEWS_WORK)/reference_func_fast.tsv \
 	    --out $(VIEWS_WORK)/swd_models.sdc
 	VIEWS_CORNER=slow VIEWS_LIBS="$(VIEWS_LIBS_slow)" $(VIEWS_RUN) > $(VIEWS_WORK)/slow.log 2>&1 || { tail -20 $(VIEWS_WORK)/slow.log; exit 1; }
@@ -138,7 +139,7 @@ views-sdc:
 # the model cannot avoid stand in scripts/model_differences.tsv (x4/model_differences.tsv for the derivative) with their bounds and reasons.
 views-models:
 	for corner in slow fast; do \
-	    python3 scripts/resolve_sdc.py --sdc constraints/swd_func.sdc --numbers $$corner \
+	    python3 scripts/resolve_sdc.py --sdc $(FUNC_SDC) --numbers $$corner \
 	        --arrivals slow=$(VIEWS_WORK)/reference_func_slow.tsv fast=$(VIEWS_WORK)/reference_func_fast.tsv \
 	        --out $(VIEWS_WORK)/chip_$$corner.sdc || exit 1; \
 	done

@@ -68,20 +68,25 @@ X4_ASSERT_MODELS = $(X4_ASSERT)/clock_gate.v $(X4_ASSERT)/tie_cells.v \
     $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
     $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v
 
-.PHONY: x4-assertions
-x4-assertions: x4-sources
-	rm -rf $(X4_ASSERT)
-	mkdir -p $(X4_ASSERT)
-	python3 scripts/activity.py harness --out $(X4_ASSERT)
-	python3 -c 'import json; print("\n".join(json.load(open("$(X4_SRC)/design.json"))["bench"]["plusargs"]))' > $(X4_ASSERT)/runs.txt
+# One run of every bench run in a folder, with the sources of a level: folder, sources, RTL.
+define assertion_runs
+	rm -rf $(1)
+	mkdir -p $(1)
+	python3 scripts/activity.py harness --out $(1)
+	python3 -c 'import json; print("\n".join(json.load(open("$(2)/design.json"))["bench"]["plusargs"]))' > $(1)/runs.txt
 	@failed=0; while read -r run; do \
-	    log=$(X4_ASSERT)/$$(echo $$run | tr ' +=' '_..').log; \
-	    echo "$(X4_ASSERT_SIM) --top swd_tb $(X4_ASSERT_MODELS) $(X4_RTL) $(X4_SRC)/tb/swd_tb.sv $$run > $$log 2>&1"; \
-	done < $(X4_ASSERT)/runs.txt > $(X4_ASSERT)/commands.txt; \
-	xargs -P $(NUM_CORES) -I{} sh -c '{}' < $(X4_ASSERT)/commands.txt; \
+	    log=$(1)/$$(echo $$run | tr ' +=' '_..').log; \
+	    echo "$(X4_ASSERT_SIM) --top swd_tb $(subst $(X4_ASSERT),$(1),$(X4_ASSERT_MODELS)) $(3) $(2)/tb/swd_tb.sv $$run > $$log 2>&1"; \
+	done < $(1)/runs.txt > $(1)/commands.txt; \
+	xargs -P $(NUM_CORES) -I{} sh -c '{}' < $(1)/commands.txt; \
 	while read -r run; do \
-	    log=$(X4_ASSERT)/$$(echo $$run | tr ' +=' '_..').log; \
+	    log=$(1)/$$(echo $$run | tr ' +=' '_..').log; \
 	    if grep -q '^BENCH PASS' $$log && ! grep -q 'assertion failed' $$log; then echo "$$run: pass"; \
 	    else failed=$$((failed + 1)); echo "$$run: FAIL"; grep -m 3 -A1 -E 'assertion failed|^ERROR' $$log; fi; \
-	done < $(X4_ASSERT)/runs.txt; \
-	echo "ASSERTIONS: $$failed of $$(wc -l < $(X4_ASSERT)/runs.txt) runs failed"; test $$failed -eq 0
+	done < $(1)/runs.txt; \
+	echo "ASSERTIONS: $$failed of $$(wc -l < $(1)/runs.txt) runs failed"; test $$failed -eq 0
+endef
+
+.PHONY: x4-assertions
+x4-assertions: x4-sources
+	$(call assertion_runs,$(X4_ASSERT),$(X4_SRC),$(X4_RTL))

@@ -1,0 +1,101 @@
+# SPEED GRADE swd_x4_128
+# The four-lane part at 7.8125 ns. Its sources are the four-lane part's (the same patches on a
+# copy of the frozen RTL and bench), with the grade's own RTL patch after them where it has one.
+# Its synthesis, layout and checks are the block's rules, made in a build folder of its own with
+# the grade's flow settings, functional constraints and sign-off level.
+X128 ?= build/swd_x4_128
+X128_SRC = $(X128)/src
+X128_PERIOD = 7.8125
+X128_SDC = x4_128/swd_func.sdc
+X128_PATCHES = $(X4_PATCHES) $(wildcard x4_128/rtl.patch)
+X128_RTL = $(addprefix $(X128_SRC)/,$(RTL))
+X128_SCRIPTS = flow/config.mk x4/config.mk $(sort $(wildcard x4/*.tcl x4_128/*.tcl))
+X128_MAKE = $(MAKE) --no-print-directory BUILD=$(X128) RTL="$(X128_RTL)" FLOW_CONFIG=x4_128/config.mk GDS_WITHOUT_DATES=1 \
+    FLOW_SCRIPTS="$(X128_SCRIPTS)" SIGNOFF_CONFIG=signoff/swd_x4_128.toml FUNC_SDC=$(X128_SDC) \
+    FLOOR_CONFIG=$(X128)/flow_config.mk FLOOR_PACKAGE=$(X128_SRC)/rtl/swd_pkg.sv
+
+.PHONY: x128-sources x128-synth x128-place x128-layout x128-equivalence x128-early x128-check-floorplan x128-ci
+
+x128-sources: $(X128_SRC)/design.json $(X128)/flow_config.mk
+
+$(X128)/sources.sha: FORCE
+	$(call stamp,$(X128_PATCHES) $(X128_SDC) design.json $(RTL) $(wildcard tb/*.sv tb/unit/*.sv) scripts/eco_sources.py,)
+
+$(X128_SRC)/design.json: $(X128)/sources.sha
+	rm -rf $(X128_SRC)
+	mkdir -p $(X128_SRC)
+	cp -r rtl tb design.json $(X128_SRC)/
+	for patch in $(X128_PATCHES); do patch -p1 -s -d $(X128_SRC) < $$patch || exit 1; done
+	python3 scripts/eco_sources.py $(X128_SRC)/design.json $(X128_SRC) x4_128/config.mk $(X128_SDC) $(X128_PERIOD)
+
+# The floorplan check reads one file of settings: the block's, the four-lane part's, the grade's.
+$(X128)/flow_config.mk: flow/config.mk x4/config.mk x4_128/config.mk
+	mkdir -p $(@D)
+	cat flow/config.mk x4/config.mk x4_128/config.mk > $@
+
+x128-synth: x128-sources
+	$(X128_MAKE) synth
+
+x128-place: x128-sources
+	$(X128_MAKE) place
+
+x128-layout: x128-sources
+	$(X128_MAKE) layout
+
+x128-equivalence: x128-sources
+	$(X128_MAKE) equivalence
+
+x128-early: x128-sources
+	$(X128_MAKE) early
+
+x128-check-floorplan: x128-sources
+	$(X128_MAKE) check-floorplan
+
+# What CI runs of the grade: its flow through global placement with the equivalence proof, the
+# early sign-off and the floorplan check.
+x128-ci: x128-sources
+	$(X128_MAKE) synth
+	$(X128_MAKE) place
+	$(X128_MAKE) equivalence
+	$(X128_MAKE) early
+	$(X128_MAKE) check-floorplan
+
+# ASSERTIONS
+# The grade's bench runs again in the four-state simulator with the design's assertions.
+.PHONY: x128-assertions x128-units x128-units-final x128-outline x128-placement
+x128-assertions: x128-sources
+	$(call assertion_runs,$(X128)/assertions,$(X128_SRC),$(X128_RTL))
+
+# CHANNEL CROSSINGS BY REGIONS
+# Every net with logic at an end stays within half the channel for any place in its cells'
+# regions, on the placed layout and on the final one.
+x128-units:
+	python3 scripts/unit_floorplan.py --regions $(X128)/place/swd.def
+
+x128-units-final:
+	python3 scripts/unit_floorplan.py --regions $(X128)/final/swd.def
+
+# OUTLINE
+# Die, rows, macros and pins against release 1.3's, and the hand-off LEF where it is written.
+X128_OUTLINE = x4_128/outline_1.3.txt
+x128-outline:
+	python3 scripts/compare_outline.py check --reference $(X128_OUTLINE) --def $(X128)/final/swd.def \
+	    $(if $(wildcard $(X128)/views/swd.lef),--lef $(X128)/views/swd.lef)
+
+# PLACEMENT CHECK
+# The sign-off placement check stops without a verdict on the grade's north fence, so the
+# router's own check of the final layout stands in for it.
+x128-placement:
+	mkdir -p $(X128)/checks
+	PLACEMENT_DEF=$(X128)/final/swd.def $(LAYPNR) -exit -no_splash -threads 2 scripts/placement_check.tcl \
+	    > $(X128)/checks/placement.log 2>&1; status=$$?; \
+	    grep -E '^PLACEMENT CHECK' $(X128)/checks/placement.log || tail -5 $(X128)/checks/placement.log; test $$status -eq 0
+
+# The short case behind the stand-in: one fence of one row around one cell, in rows below and
+# above the row table's length, on the grade's final layout.
+.PHONY: x128-fence-reproduction
+x128-fence-reproduction:
+	mkdir -p $(X128)/checks
+	REPRODUCTION_DEF=$(X128)/final/swd.def REPRODUCTION_ROWS="0 208 209 227 228 282" \
+	    openroad -no_splash -exit -threads 1 scripts/fence_reproduction.tcl > $(X128)/checks/fence_reproduction.log 2>&1; \
+	    grep -E '^(rows|fence)' $(X128)/checks/fence_reproduction.log
