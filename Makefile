@@ -13,6 +13,9 @@ SIGNOFF_CONFIG ?= signoff/swd.toml
 FLOW_SCRIPTS ?=
 FLOOR_CONFIG ?= $(FLOW_CONFIG)
 FLOOR_PACKAGE ?= rtl/swd_pkg.sv
+# Constraints of the two modes. A speed grade names its own functional constraints.
+FUNC_SDC ?= constraints/swd_func.sdc
+SHIFT_SDC ?= constraints/swd_shift.sdc
 
 # SOURCES
 # The RTL list is the design description's, with the package first.
@@ -40,7 +43,7 @@ define stamp
 endef
 
 $(SYNTH)/inputs.sha: FORCE
-	$(call stamp,$(RTL) constraints/swd_func.sdc tools/synth.tcl tools/tools.mk,$(TOOL_VERSIONS) $(UNITS))
+	$(call stamp,$(RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk,$(TOOL_VERSIONS) $(UNITS))
 
 $(PLACE)/inputs.sha: $(SYNTH)/swd.v FORCE
 	$(call stamp,$(SYNTH)/swd.v $(SYNTH)/swd_flow.sdc $(FLOW_CONFIG) $(PLACE_SCRIPTS) $(FLOW_SCRIPTS) tools/tools.mk,$(TOOL_VERSIONS))
@@ -50,13 +53,13 @@ $(BUILD)/layout.sha: $(PLACE)/swd.def FORCE
 	    $(if $(filter 1,$(GDS_WITHOUT_DATES)),scripts/gds_without_dates.py),$(TOOL_VERSIONS))
 
 $(BUILD)/early.sha: $(PLACE)/swd.def FORCE
-	$(call stamp,$(PLACE)/swd.def constraints/swd_func.sdc constraints/swd_shift.sdc $(SIGNOFF_CONFIG) $(wildcard design.json),)
+	$(call stamp,$(PLACE)/swd.def $(FUNC_SDC) $(SHIFT_SDC) $(SIGNOFF_CONFIG) $(wildcard design.json),)
 
 # CONSTRAINTS FOR THE FLOW
 # The flow times scan_en and test_mode free, so that shift paths get their hold repair. Sign-off
 # holds them by case analysis in each mode.
 $(SYNTH)/swd_flow.sdc: $(SYNTH)/inputs.sha
-	sed -e '/^set_case_analysis 0 \[get_ports \(test_mode\|scan_en\)\]/d' constraints/swd_func.sdc > $@
+	sed -e '/^set_case_analysis 0 \[get_ports \(test_mode\|scan_en\)\]/d' $(FUNC_SDC) > $@
 	! grep -n 'set_case_analysis' $@
 
 # STAGES
@@ -119,15 +122,17 @@ runs/global_route_map.png: $(FINAL)/swd.def $(FINAL)/swd.gds flow/picture_spares
 	    || { tail -5 $(BUILD)/picture_map.log; exit 1; }
 
 # SIGN-OFF
-# The three levels are built, the base, its revision 2 ECO and the four-lane derivative, and
-# signed off side by side. The runs log to files and only their last lines are printed. The
-# project's own checks of each layout follow, then the derivative's bench with the design's
-# assertions and the check of its channel crossings, and all eight must pass.
-SIGNOFF_JOBS ?= 5
-SIGNOFF_LEVELS = swd swd_rev2 swd_x4
-OWN_CHECK_TARGETS = swd:own-checks swd_rev2:own-checks-eco swd_x4:own-checks-x4
+# The four levels are built, the base, its revision 2 ECO, the four-lane derivative and its speed
+# grade, and signed off side by side. The runs log to files and only their last lines are
+# printed. The project's own checks of each layout follow, then the benches of the derivative and
+# the grade with the design's assertions, the checks of their channel crossings, and the grade's
+# outline and placement checks, and all must pass.
+SIGNOFF_JOBS ?= 4
+SIGNOFF_LEVELS = swd swd_rev2 swd_x4 swd_x4_128
+OWN_CHECK_TARGETS = swd:own-checks swd_rev2:own-checks-eco swd_x4:own-checks-x4 swd_x4_128:own-checks-x128
+LAYOUT_CHECK_TARGETS = x4-assertions x4-units x128-assertions x128-units x128-units-final x128-outline x128-placement
 
-signoff: $(FINAL)/swd.gds eco x4-layout
+signoff: $(FINAL)/swd.gds eco x4-layout x128-layout
 	mkdir -p build/signoff
 	@pids=""; for level in $(SIGNOFF_LEVELS); do \
 	    signoff run -j $(SIGNOFF_JOBS) signoff/$$level.toml > build/signoff/$$level.log 2>&1 & pids="$$pids $$!"; \
@@ -139,11 +144,11 @@ signoff: $(FINAL)/swd.gds eco x4-layout
 	for level in $(SIGNOFF_LEVELS); do \
 	    echo "$$level:"; grep -E '^(spares:|LAYOUT CHECK|CLOCK CHECK|SCAN|XCHECK|RTL:|netlist:|IDLE|START|REVISION|OWN)' build/signoff/own_$$level.log; \
 	done; \
-	$(MAKE) --no-print-directory x4-assertions > build/signoff/x4_assertions.log 2>&1 || failed=$$((failed + 1)); \
-	grep '^ASSERTIONS' build/signoff/x4_assertions.log; \
-	$(MAKE) --no-print-directory x4-units > build/signoff/x4_units.log 2>&1 || failed=$$((failed + 1)); \
-	grep -E '^(PASS|FAIL)' build/signoff/x4_units.log; \
-	echo "SIGNOFF TARGET: $$failed of 8 runs failed"; test $$failed -eq 0
+	for check in $(LAYOUT_CHECK_TARGETS); do \
+	    $(MAKE) --no-print-directory $$check > build/signoff/$$check.log 2>&1 || failed=$$((failed + 1)); \
+	    echo "$$check:"; grep -E '^(ASSERTIONS|PASS|FAIL|OUTLINE CHECK|PLACEMENT CHECK)' build/signoff/$$check.log; \
+	done; \
+	echo "SIGNOFF TARGET: $$failed of $$(($(words $(SIGNOFF_LEVELS) $(OWN_CHECK_TARGETS) $(LAYOUT_CHECK_TARGETS)))) runs failed"; test $$failed -eq 0
 
 # UNITS AND CHANNEL CROSSINGS OF THE DERIVATIVE
 # A report for the floorplan record: where each unit stands on the placed layout, and which long
@@ -164,7 +169,7 @@ ci:
 # The README's test command: model cases, the bench and its mutants through the sign-off
 # command, then the flow checks above, and the revision 2 bench. Each step is counted, and the
 # last line sums them up.
-TEST_STEPS = cases model function ci rev2 x4
+TEST_STEPS = cases model function ci rev2 x4 x128
 
 test:
 	@pass=0; fail=0; \
@@ -202,6 +207,14 @@ test-x4: x4-sources
 	$(MAKE) --no-print-directory x4-ci
 	$(MAKE) --no-print-directory x4-units > $(X4)/units.log 2>&1; status=$$?; grep -E '^(PASS|FAIL)' $(X4)/units.log; test $$status -eq 0
 
+# The speed grade's bench, its flow through placement with the equivalence proof, the early
+# sign-off, the floorplan check and the check of its channel crossings by regions. The grade has
+# no RTL patch of its own, so there are no mutants of one to run.
+test-x128: x128-sources
+	signoff run -j $(NUM_CORES) signoff/swd_x4_128.toml --only lock,design,bench --out $(X128)/signoff_bench
+	$(MAKE) --no-print-directory x128-ci
+	$(MAKE) --no-print-directory x128-units > $(X128)/units.log 2>&1; status=$$?; grep -E '^(PASS|FAIL)' $(X128)/units.log; test $$status -eq 0
+
 include tools/own_checks.mk
 
 # POWER BY PART
@@ -210,7 +223,7 @@ include tools/own_checks.mk
 power-parts:
 	@test -f $(OWN_POWER)/busy_window.saif -a -f $(OWN_POWER)/idle_window.saif || { echo "POWER PARTS FAIL: run make own-power first"; exit 1; }
 	for window in busy idle; do \
-	    POWER_DEF=$(OWN_LAYOUT)/swd.def POWER_SPEF=$(OWN_LAYOUT)/swd.spef POWER_SDC=constraints/swd_func.sdc \
+	    POWER_DEF=$(OWN_LAYOUT)/swd.def POWER_SPEF=$(OWN_LAYOUT)/swd.spef POWER_SDC=$(FUNC_SDC) \
 	    POWER_SAIF=$(OWN_POWER)/$$window\_window.saif POWER_SCOPE=activity_window/bench/dut POWER_NAMES=$(OWN_LAYOUT)/names.txt \
 	        openroad -no_splash -threads 2 -exit scripts/power_parts.tcl > $(OWN_POWER)/parts_$$window.log 2>&1 \
 	        || { tail -3 $(OWN_POWER)/parts_$$window.log; exit 1; }; \
@@ -222,3 +235,4 @@ power-parts:
 include tools/views.mk
 include tools/eco.mk
 include tools/x4.mk
+include tools/x4_128.mk

@@ -11,6 +11,7 @@ STATIC_PORTS = ["scan_en", "test_mode"]
 SCAN_PORTS = ["scan_in*", "scan_out*"]
 BANKS = 8
 LANES = 4
+ROW_HEIGHT = 3.78
 
 
 # READERS
@@ -102,7 +103,7 @@ def read_liberty(paths):
 
 def read_def(path):
     """Placed components, ports and net connections of a DEF, in microns."""
-    design = {"components": {}, "ports": {}, "nets": {}}
+    design = {"components": {}, "ports": {}, "nets": {}, "regions": {}, "groups": {}}
     section = None
     entry = []
     scale = 0.001
@@ -112,7 +113,7 @@ def read_def(path):
             match = re.match(r"UNITS DISTANCE MICRONS (\d+)", stripped)
             if match:
                 scale = 1.0 / int(match[1])
-            for name in ("COMPONENTS", "PINS", "NETS"):
+            for name in ("COMPONENTS", "PINS", "NETS", "REGIONS", "GROUPS"):
                 if re.match(rf"{name} \d+ ;", stripped):
                     section = name
             continue
@@ -143,6 +144,15 @@ def read_def(path):
             if match and "SPECIAL" not in text:
                 design["ports"][match[1]] = (direction[1].lower() if direction else "input",
                                              (int(placed[1]) * scale, int(placed[2]) * scale) if placed else None)
+        elif section == "REGIONS":
+            match = re.match(r"-\s+(\S+)", text)
+            points = [(int(x) * scale, int(y) * scale) for x, y in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)]
+            design["regions"][match[1]] = [points[i] + points[i + 1] for i in range(0, len(points) - 1, 2)]
+        elif section == "GROUPS":
+            match = re.match(r"-\s+(\S+)(.*?)\+\s*REGION\s+(\S+)", text)
+            if match:
+                for member in match[2].split():
+                    design["groups"][member] = match[3]
         elif section == "NETS":
             match = re.match(r"-\s+(\S+)(.*)", text)
             body = match[2].split("+")[0]
@@ -471,6 +481,8 @@ def main():
                         help="a net is long when its pins span more than this share of the channel height")
     parser.add_argument("--static", nargs="*", default=STATIC_PORTS,
                         help="input ports held constant in functional mode")
+    parser.add_argument("--regions", action="store_true",
+                        help="also hold every net with an end off a register to its cells' regions")
     parser.add_argument("--scan", nargs="*", default=SCAN_PORTS,
                         help="scan chain ports, as patterns")
     args = parser.parse_args()
@@ -595,12 +607,69 @@ def main():
             stack.append((child, iter(successors[child])))
     twice = {root: reach[root] for root in long_nets if reach.get(root)}
 
+    crossing = Counter()
+    for root in long_nets:
+        logical = netlist.logical[root]
+        source = unit_of(logical["driver"][0]) if logical["driver"] and logical["driver"][0] != "PIN" else "port"
+        targets = sorted({unit_of(component) if component != "PIN" else "port"
+                          for component, _ in functional_leaves(netlist, logical, args.scan)})
+        crossing[(source, " ".join(targets))] += 1
+    print("\nLong nets by driving unit and loading units:")
+    for (source, targets), count in sorted(crossing.items()):
+        print(f"  {count:5}  {source} -> {targets}")
+    print()
+
+    # BY REGIONS
+    # A cell in a region may stand anywhere in it, so a net with an end off a register passes only
+    # when every cell on it is in a region and the regions' rows stay within the limit.
+    # Cell centres stand half a row inside a region's boxes.
+    def rows_of(component, pin):
+        region = design["groups"].get(component)
+        if region is None:
+            return None
+        boxes = design["regions"][region]
+        return min(box[1] for box in boxes) + ROW_HEIGHT / 2, max(box[3] for box in boxes) - ROW_HEIGHT / 2
+
+    loose, wide = {}, {}
+    for root, logical in netlist.logical.items():
+        if net_class(netlist, logical, set(args.static), args.scan) != "checked":
+            continue
+        pins = functional_leaves(netlist, logical, args.scan) + ([logical["driver"]] if logical["driver"] else [])
+        if all(is_register_pin(netlist, *pin) for pin in pins):
+            continue
+        ys, outside = [], []
+        for component, pin in pins:
+            fixed = component == "PIN" or netlist.masters.get(netlist.components[component][0], {}).get("block")
+            rows = None if fixed else rows_of(component, pin)
+            if rows:
+                ys.extend(rows)
+            elif fixed:
+                ys.append(netlist.position(component, pin)[1])
+            else:
+                outside.append(component)
+        if outside:
+            loose[root] = outside
+        elif ys and min(max(ys), high) - max(min(ys), low) > limit:
+            wide[root] = (max(min(ys), low), min(max(ys), high))
+    if not args.regions:
+        wide, loose = {}, {}
+    elif design["regions"]:
+        print(f"{'PASS' if not wide and not loose else 'FAIL'} crossings by regions: {len(wide)} nets with an end off a register "
+              f"may span more than the limit within their cells' regions, {len(loose)} have a cell in no region")
+        outside_units = Counter(unit_of(component) for cells in loose.values() for component in set(cells))
+        for unit, count in outside_units.most_common(10):
+            print(f"  {count:5}  cells of {unit} in no region on such nets")
+        for root, (y1, y2) in sorted(wide.items())[:10]:
+            print(f"  {plain(root)}  regions span y {y1:.1f}..{y2:.1f}")
+    else:
+        print("FAIL crossings by regions: the DEF has no regions")
+
     print(f"{'PASS' if not ends else 'FAIL'} crossings register to register: {len(ends)} of {len(long_nets)} long nets "
           f"have a driver or load that is no register")
     print(f"{'PASS' if not twice else 'FAIL'} one crossing per cycle: {len(twice)} long nets reach another long net through logic")
     if missing:
         print(f"FAIL groups found: no cells for {', '.join(missing)}")
-    failed = bool(ends) + bool(twice) + bool(missing)
+    failed = bool(ends) + bool(twice) + bool(missing) + bool(args.regions and (wide or loose or not design["regions"]))
 
     if ends:
         tally = Counter()
