@@ -37,14 +37,14 @@ $(SYNTH)/units.txt: $(SYNTH)/swd.v
 ORFS_RESULTS = $(abspath $(PLACE))/results/ihp-sg13g2/swd/base
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) \
     WORK_HOME=$(abspath $(PLACE)) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(NUM_CORES) \
-    SYNTH_NETLIST_FILES=$(abspath $(SYNTH)/swd.v) SDC_FILE=$(abspath $(SYNTH)/swd_flow.sdc) \
+    SYNTH_NETLIST_FILES=$(abspath $(SYNTH)/swd.v) SDC_FILE=$(abspath $(LAYOUT_SDC)) \
     -o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
 
 $(PLACE)/swd.def: $(PLACE)/inputs.sha
 	rm -rf $(PLACE)/results $(PLACE)/logs $(PLACE)/reports $(PLACE)/objects
 	mkdir -p $(ORFS_RESULTS)
 	cp $(SYNTH)/swd.v $(ORFS_RESULTS)/1_2_yosys.v
-	cp $(SYNTH)/swd_flow.sdc $(ORFS_RESULTS)/1_2_yosys.sdc
+	cp $(LAYOUT_SDC) $(ORFS_RESULTS)/1_2_yosys.sdc
 	$(ORFS) place > $(PLACE)/flow.log 2>&1 || { tail -30 $(PLACE)/flow.log; exit 1; }
 	if grep -h '\[WARNING STA-' $(PLACE)/logs/ihp-sg13g2/swd/base/*.log; then \
 	    echo "Constraints name objects that the design lacks"; exit 1; fi

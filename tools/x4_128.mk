@@ -11,7 +11,7 @@ X128_PATCHES = $(X4_PATCHES) $(wildcard x4_128/rtl.patch)
 X128_RTL = $(addprefix $(X128_SRC)/,$(RTL))
 X128_SCRIPTS = flow/config.mk x4/config.mk $(sort $(wildcard x4/*.tcl x4_128/*.tcl))
 X128_MAKE = $(MAKE) --no-print-directory BUILD=$(X128) RTL="$(X128_RTL)" FLOW_CONFIG=x4_128/config.mk GDS_WITHOUT_DATES=1 \
-    FLOW_SCRIPTS="$(X128_SCRIPTS)" SIGNOFF_CONFIG=signoff/swd_x4_128.toml FUNC_SDC=$(X128_SDC) \
+    FLOW_SCRIPTS="$(X128_SCRIPTS)" SIGNOFF_CONFIG=signoff/swd_x4_128.toml FUNC_SDC=$(X128_SDC) LAYOUT_SDC=$(X128)/synth/swd_layout.sdc \
     FLOOR_CONFIG=$(X128)/flow_config.mk FLOOR_PACKAGE=$(X128_SRC)/rtl/swd_pkg.sv
 
 .PHONY: x128-sources x128-synth x128-place x128-layout x128-equivalence x128-early x128-check-floorplan x128-ci
