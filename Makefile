@@ -16,6 +16,8 @@ FLOOR_PACKAGE ?= rtl/swd_pkg.sv
 # Constraints of the two modes. A speed grade names its own functional constraints.
 FUNC_SDC ?= constraints/swd_func.sdc
 SHIFT_SDC ?= constraints/swd_shift.sdc
+# The constraints that placement and routing read, the flow's own unless a level names others.
+LAYOUT_SDC ?= $(SYNTH)/swd_flow.sdc
 
 # SOURCES
 # The RTL list is the design description's, with the package first.
@@ -45,8 +47,8 @@ endef
 $(SYNTH)/inputs.sha: FORCE
 	$(call stamp,$(RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk,$(TOOL_VERSIONS) $(UNITS))
 
-$(PLACE)/inputs.sha: $(SYNTH)/swd.v FORCE
-	$(call stamp,$(SYNTH)/swd.v $(SYNTH)/swd_flow.sdc $(FLOW_CONFIG) $(PLACE_SCRIPTS) $(FLOW_SCRIPTS) tools/tools.mk,$(TOOL_VERSIONS))
+$(PLACE)/inputs.sha: $(SYNTH)/swd.v $(LAYOUT_SDC) FORCE
+	$(call stamp,$(SYNTH)/swd.v $(LAYOUT_SDC) $(FLOW_CONFIG) $(PLACE_SCRIPTS) $(FLOW_SCRIPTS) tools/tools.mk,$(TOOL_VERSIONS))
 
 $(BUILD)/layout.sha: $(PLACE)/swd.def FORCE
 	$(call stamp,$(PLACE)/swd.def $(FLOW_CONFIG) $(LAYOUT_SCRIPTS) $(FLOW_SCRIPTS) tools/tools.mk \
@@ -61,6 +63,13 @@ $(BUILD)/early.sha: $(PLACE)/swd.def FORCE
 $(SYNTH)/swd_flow.sdc: $(SYNTH)/inputs.sha
 	sed -e '/^set_case_analysis 0 \[get_ports \(test_mode\|scan_en\)\]/d' $(FUNC_SDC) > $@
 	! grep -n 'set_case_analysis' $@
+
+# The speed grade's layout holds test_mode at 0 as well. The pin only selects the reset pins
+# past their synchronizers, a path that sign-off times in shift mode alone at 40 ns, and at the
+# core clock the flow strung the reset tree into chains of 60 buffers to meet it.
+$(SYNTH)/swd_layout.sdc: $(SYNTH)/swd_flow.sdc
+	cp $< $@
+	printf '\n# TEST MODE\n# Layout only: the reset bypass is timed in shift mode.\nset_case_analysis 0 [get_ports test_mode]\n' >> $@
 
 # STAGES
 synth: $(SYNTH)/swd.v $(SYNTH)/units.txt

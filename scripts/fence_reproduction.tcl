@@ -42,7 +42,7 @@ proc fence_at {index} {
     $region setRegionType INCLUSIVE
     set group [odb::dbGroup_create $region probe_$index]
     $group addInst $member
-    if {![catch {check_placement} message]} {
+    if {![catch {check_placement -verbose} message]} {
         set outcome "passes"
     } elseif {[regexp {^DPL-[0-9]+$} $message]} {
         set outcome "fails ($message)"

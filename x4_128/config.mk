@@ -9,3 +9,7 @@ include $(SWD_X4_128_FLOW)/../x4/config.mk
 # The four-lane part's bank rows and select band, and regions for the engine, the control band and
 # the units above them.
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(SWD_X4_128_FLOW)/unit_regions.tcl
+
+# PINS
+# Release 1.3's pins, from its outline, in place of the placer's choice.
+export PRE_IO_PLACEMENT_TCL = $(SWD_X4_128_FLOW)/pins.tcl

@@ -6,9 +6,10 @@ source [file join [file dirname [file normalize [info script]]] .. x4 unit_regio
 # at an end can never span more than half the channel, wherever the placer puts its cells. The
 # engine talks to the sequencer through logic, and the sequencer to the fit, peak search and
 # register file, so the engine takes the rows below the select band, the sequencer, the
-# network's control and the top level's gates a band just above it within half a channel of the
-# engine's lowest row, the peak search, loader and BIST port the rows above that, and the fit,
-# register file and results the rest of the channel and the north region.
+# network's control, the top level's gates and the results unit a band just above it within half
+# a channel of the engine's lowest row, the peak search, loader and BIST port the rows above that,
+# and the fit and register file the rest of the channel and the north region. The results unit
+# drives the east pins, which span 600 um of the channel, from the middle.
 set core [$block getCoreArea]
 set bank_boxes [lmap entry $banks {
     set region [[ord::get_db_block] findRegion [lindex [split [lindex $entry 0] .] 0]]
@@ -107,10 +108,11 @@ foreach inst [free_cells u_network/] {
 puts "Unit regions: $joined network cells next to bank logic join the select band"
 
 set control [concat [free_cells u_ctrl/] [free_cells u_network/] [top_logic] [free_cells u_engine_clock_gate] \
-    [free_cells u_fit_clock_gate] [free_cells u_peak_clock_gate] [free_cells u_core_reset] [free_cells u_reg_reset]]
+    [free_cells u_fit_clock_gate] [free_cells u_peak_clock_gate] [free_cells u_core_reset] [free_cells u_reg_reset] \
+    [free_cells u_results/]]
 
-# The peak search, the loader and the BIST port talk to the select band through logic, so they stay in the rows
-# just above the control band, as many as their cells need at the region density.
+# The peak search, the loader and the BIST port talk to the select band through logic, so they
+# stay in the rows just above the control band, as many as their cells need at the region density.
 set region_density 0.4
 set search [concat [free_cells u_peak/] [free_cells u_loader/] [free_cells u_bist/]]
 set search_top $control_top
@@ -120,7 +122,7 @@ while {[area_of $search] / $region_density > ($search_top - $control_top) * doub
 
 # The revision cells are ties that the spare script places by itself.
 set upper {}
-foreach prefix {u_fit/ u_regs/ u_results/} {
+foreach prefix {u_fit/ u_regs/} {
     foreach inst [free_cells $prefix] {
         if {![string match *u_revision_bit* [$inst getName]]} {
             lappend upper $inst
@@ -132,3 +134,4 @@ fence control $control [striped_boxes [$core xMin] $band_top [$core xMax] $contr
 fence search $search [striped_boxes [$core xMin] $control_top [$core xMax] $search_top {}]
 fence upper $upper [concat [striped_boxes [$core xMin] $search_top [$core xMax] $high_top $bank_boxes] \
     [striped_boxes [$core xMin] $north_bottom [$core xMax] [$core yMax] {}]]
+
