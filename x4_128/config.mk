@@ -13,3 +13,9 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(SWD_X4_128_FLOW)/unit_regions.tcl
 # PINS
 # Release 1.3's pins, from its outline, in place of the placer's choice.
 export PRE_IO_PLACEMENT_TCL = $(SWD_X4_128_FLOW)/pins.tcl
+
+# CELLS MADE BY REPAIR
+# The clock tree and global routing stages put logic that repair makes into the regions of its
+# neighbours before each detailed placement.
+export PRE_CTS_TCL = $(SWD_X4_128_FLOW)/clock_gates.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(SWD_X4_128_FLOW)/global_route.tcl
