@@ -99,3 +99,24 @@ x128-fence-reproduction:
 	REPRODUCTION_DEF=$(X128)/final/swd.def REPRODUCTION_ROWS="0 208 209 227 228 282" \
 	    openroad -no_splash -exit -threads 1 scripts/fence_reproduction.tcl > $(X128)/checks/fence_reproduction.log 2>&1; \
 	    grep -E '^(rows|fence)' $(X128)/checks/fence_reproduction.log
+
+# STATUS TEST BESIDE THE GRADE'S CLOCK
+# The bench repeats its reset cases over the common period of the two clocks and refuses one over
+# 100 us; 7.8125 ns and 20 ns repeat only every 156.26 us. The status test therefore runs at the
+# nearest periods on either side whose common period is short and at which no reset position of
+# the test falls on a rising edge of clk_core: at 7.8 ns two of them do, and the bench's monitor
+# then reads the outputs in the time step of the asynchronous clear, before it takes effect.
+X128_STATUS_PERIODS = 7.75 7.84
+.PHONY: x128-status
+x128-status: x128-sources
+	rm -rf $(X128)/status
+	mkdir -p $(X128)/status
+	python3 scripts/activity.py harness --out $(X128)/status
+	@failed=0; for period in $(X128_STATUS_PERIODS); do \
+	    log=$(X128)/status/status_$$period.log; \
+	    $(X4_ASSERT_SIM) --top swd_tb $(subst $(X4_ASSERT),$(X128)/status,$(X4_ASSERT_MODELS)) $(X128_RTL) $(X128_SRC)/tb/swd_tb.sv \
+	        +test=status +period_ns=$$period > $$log 2>&1; \
+	    if grep -q '^BENCH PASS' $$log && ! grep -q 'assertion failed' $$log; then echo "test=status at $$period ns: pass"; \
+	    else failed=$$((failed + 1)); echo "test=status at $$period ns: FAIL"; grep -m 3 -E 'assertion failed|^ERROR' $$log; fi; \
+	done; \
+	echo "STATUS TEST: $$failed of $(words $(X128_STATUS_PERIODS)) periods failed"; test $$failed -eq 0
