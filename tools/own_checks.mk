@@ -12,6 +12,9 @@ OWN_SPARE_FLOPS ?= 55
 OWN_LAYOUT = $(OWN)/layout
 OWN_NETLIST ?= $(OWN_LAYOUT)/swd.v
 OWN_THREADS ?= 2
+# make signoff runs the own checks of up to four levels side by side, each building one simulation
+# at a time, so four compile jobs a level fill the 15 cores without crowding them.
+OWN_BUILD_JOBS ?= 4
 OWN_LEAD_SLOW ?= 0.6
 OWN_LEAD_FAST ?= 0.3
 # The core clock period of the netlist runs, so that activity per second is the level's own.
@@ -78,8 +81,9 @@ own-checks-x128:
 	    test -f $$input || { echo "OWN CHECKS FAIL: no $$input, the grade is not built (make x128-layout)"; exit 1; }; \
 	done
 	$(MAKE) --no-print-directory own-checks BUILD=$(X128) OWN=$(OWN_X128) RTL="$(X128_RTL)" OWN_TB=$(X128_SRC)/tb \
-	    FLOW_CONFIG=x4_128/config.mk OWN_CONFIG=$(X128)/flow_config.mk OWN_SPARE_FLOPS=66 OWN_STEPS="$(OWN_STEPS) revision" \
-	    FUNC_SDC=$(X128_SDC) OWN_PERIOD=$(X128_PERIOD)
+	    FLOW_CONFIG=x4_128/config.mk OWN_CONFIG=$(X128)/flow_config.mk OWN_SPARE_FLOPS=66 \
+	    FUNC_SDC=$(X128_SDC) OWN_PERIOD=$(X128_PERIOD) OWN_STEPS="$(OWN_STEPS) revision status" \
+	    OWN_STATUS_PERIODS="$(X128_STATUS_PERIODS)"
 
 # FREE METAL2 AT THE REVISION PAIRS
 # Only the derivative keeps a track free at each pair (DR-35), so only its own checks run this.
@@ -147,6 +151,7 @@ own-xcheck:
 OWN_POWER = $(OWN)/power
 OWN_GATES = $(OWN_POWER)/obj/swd_gates
 OWN_WORKLOAD = $(OWN_GATES) +test=workload +period_ns=$(OWN_PERIOD) +verilator+rand+reset+2
+OWN_VERILATOR_SPLIT = --output-split 20000 --output-split-cfuncs 20000 --output-groups 0 --build-jobs $(OWN_BUILD_JOBS)
 
 $(OWN_POWER)/cells.v: $(OWN_TYPICAL_LIB)
 	mkdir -p $(OWN_POWER)
@@ -155,7 +160,7 @@ $(OWN_POWER)/cells.v: $(OWN_TYPICAL_LIB)
 
 $(OWN_GATES): $(OWN_LAYOUT)/swd.v $(OWN_POWER)/cells.v $(OWN_TB)/swd_tb.sv $(OWN_TB)/reset_watch.sv $(OWN_PKG) scripts/activity.py
 	python3 scripts/activity.py harness --out $(OWN_POWER)
-	$(VERILATOR) --binary --timing -j $(OWN_THREADS) --build-jobs $(OWN_THREADS) -O1 \
+	$(VERILATOR) --binary --timing -j $(OWN_THREADS) $(OWN_VERILATOR_SPLIT) -O1 \
 	    -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN --timescale 1ns/1ps \
 	    --x-initial unique --x-assign unique --trace-saif --trace-underscore \
 	    --top-module activity_window -Mdir $(OWN_POWER)/obj -o swd_gates \
@@ -175,6 +180,21 @@ own-power: $(OWN_GATES)
 	    --def $(OWN_LAYOUT)/swd.def --spef $(OWN_LAYOUT)/swd.spef --sdc $(FUNC_SDC) \
 	    --scope activity_window/bench/dut --work $(OWN_POWER)
 
+# STATUS TEST ON THE NETLIST
+# A level whose clock period the bench's status test refuses runs it on the layout's netlist at
+# the periods given, with the workload's build.
+OWN_STATUS_PERIODS ?=
+
+.PHONY: own-status
+own-status: $(OWN_GATES)
+	@test -n "$(OWN_STATUS_PERIODS)" || { echo "STATUS CHECK FAIL: no periods given"; exit 1; }
+	@failed=0; for period in $(OWN_STATUS_PERIODS); do \
+	    $(OWN_GATES) +test=status +period_ns=$$period +verilator+rand+reset+2 > $(OWN_POWER)/status_$$period.log 2>&1; \
+	    if grep -q '^BENCH PASS' $(OWN_POWER)/status_$$period.log; then echo "netlist test=status at $$period ns: pass"; \
+	    else failed=$$((failed + 1)); echo "netlist test=status at $$period ns: FAIL"; grep -m 3 '^ERROR' $(OWN_POWER)/status_$$period.log; fi; \
+	done; \
+	echo "STATUS CHECK: $$failed of $(words $(OWN_STATUS_PERIODS)) periods failed on the layout's netlist"; test $$failed -eq 0
+
 # RANDOM START
 # The bench's start run from random start states, on the RTL and on the layout's netlist, whose
 # flop cells carry a watch that fails any clear released away from the reset value.
@@ -184,7 +204,7 @@ OWN_RTL_BENCH = $(OWN_START)/obj/swd_rtl
 
 $(OWN_RTL_BENCH): $(RTL) $(OWN_TB)/swd_tb.sv scripts/activity.py
 	python3 scripts/activity.py harness --out $(OWN_START)
-	$(VERILATOR) --binary --timing -j $(OWN_THREADS) --build-jobs $(OWN_THREADS) -O1 \
+	$(VERILATOR) --binary --timing -j $(OWN_THREADS) $(OWN_VERILATOR_SPLIT) -O1 \
 	    -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN --timescale 1ns/1ps \
 	    --x-initial unique --x-assign unique --top-module swd_tb -Mdir $(OWN_START)/obj -o swd_rtl \
 	    $(OWN_START)/clock_gate.v $(OWN_START)/tie_cells.v $(OWN_SRAM_MODELS) $(RTL) $(OWN_TB)/swd_tb.sv > $(OWN_START)/build.log 2>&1 \
