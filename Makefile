@@ -151,7 +151,7 @@ signoff: $(FINAL)/swd.gds eco x4-layout x128-layout
 	    $(MAKE) --no-print-directory $${pair#*:} > build/signoff/own_$${pair%%:*}.log 2>&1 & pids="$$pids $$!"; \
 	done; for pid in $$pids; do wait $$pid || failed=$$((failed + 1)); done; \
 	for level in $(SIGNOFF_LEVELS); do \
-	    echo "$$level:"; grep -E '^(spares:|LAYOUT CHECK|CLOCK CHECK|SCAN|XCHECK|RTL:|netlist:|IDLE|START|REVISION|OWN)' build/signoff/own_$$level.log; \
+	    echo "$$level:"; grep -E '^(spares:|LAYOUT CHECK|CLOCK CHECK|SCAN|XCHECK|RTL:|netlist:|IDLE|START|REVISION|STATUS CHECK|OWN)' build/signoff/own_$$level.log; \
 	done; \
 	for check in $(LAYOUT_CHECK_TARGETS); do \
 	    $(MAKE) --no-print-directory $$check > build/signoff/$$check.log 2>&1 || failed=$$((failed + 1)); \
