@@ -151,7 +151,11 @@ own-xcheck:
 OWN_POWER = $(OWN)/power
 OWN_GATES = $(OWN_POWER)/obj/swd_gates
 OWN_WORKLOAD = $(OWN_GATES) +test=workload +period_ns=$(OWN_PERIOD) +verilator+rand+reset+2
-OWN_VERILATOR_SPLIT = --output-split 20000 --output-split-cfuncs 20000 --output-groups 0 --build-jobs $(OWN_BUILD_JOBS)
+# Every split file is compiled on its own (no groups). The bench's main process stays one C++
+# function of about 140,000 lines, on which the compiler's points-to analysis took three quarters
+# of 40 minutes; without it the netlist build took 16 minutes instead of 46, with the same results.
+OWN_VERILATOR_SPLIT = --output-split 20000 --output-split-cfuncs 20000 --output-groups 0 --build-jobs $(OWN_BUILD_JOBS) \
+    -CFLAGS -fno-tree-pta
 
 $(OWN_POWER)/cells.v: $(OWN_TYPICAL_LIB)
 	mkdir -p $(OWN_POWER)
