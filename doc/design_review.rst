@@ -649,3 +649,80 @@ and BIST nets across the channel from registers was reviewed before its layout
        fence at the top of the channel left more failing nets, so neither
        was kept.
      - ``make x4-units``
+
+Speed grade swd_x4_128
+----------------------
+
+The plan's section on the speed grade, the four-lane part closed at
+7.8125 ns on release 1.3's die, was reviewed against the requirements in the
+same way before any work on the grade. All four findings were taken. For
+DR-54 the figures were corrected to release 1.3's measured fit, and the
+reading of 30,000 cycles with the wait counted for a one-tile push was left
+as release 1.3 specifies it, since it does not concern the grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-54
+     - The plan closes logic depth in the fit with a register and measures the
+       fit against 30,000 cycles only. Every product, divide and root of six
+       iterations pays the added cycle, so one stage adds a few thousand
+       cycles to a fit. Release 1.3 measured the fit alone at 14,567 cycles
+       at 16 points against four tiles' 16,672, and at 21,519 at 24 points
+       against six tiles' 25,008, so about 2,100 more cycles make back-to-back
+       four-tile pushes at 16 bins fall behind, and about 3,500 more six-tile
+       pushes at the full band. The specification's shortest push then moves
+       while the fit still passes 30,000.
+     - serious
+     - the fit's paths are closed by placement, sizing and restructuring
+       inside a cycle first. A stage that adds fit cycles is taken only where
+       the shortest pushes (four tiles at 16 bins, six at the full band) and
+       ``bench_fit_cycles`` as release 1.3 defines it still hold.
+     - the locked bench's back-to-back pushes at 16 and 24 bins
+       (``test=workload`` and the fullband case of ``test=limits``) on the
+       grade's RTL through the sign-off bench
+   * - DR-55
+     - The plan kept the macro clock lead at 0.3 ns, the fast-corner floor,
+       at the slow corner too. With an SRAM input hold of 0.78 ns at the
+       layout's slews and about 0.37 ns from a register's clock to the pin,
+       0.37 + 0.3 - 0.78 - 0.05 = -0.16 ns of hold slack at the slow corner
+       on the address and data pins of all eight banks. The write budget was
+       taken at that lead as well (5.8 ns instead of about 5.2 ns at release
+       1.3's lead).
+     - serious
+     - the lead keeps the specification's floor of 0.6 ns slow and 0.3 ns
+       fast, derived from the slow Liberty's hold at the layout's slews. The
+       SRAM figures of the plan come from the slow Liberty (setup up to
+       0.85 ns on the enables, negative on address and data), and the write
+       budget is stated at release 1.3's lead.
+     - sign-off hold at both corners on the grade, and the own clock check
+       of the SRAM clock lead (at least 0.6 ns slow and 0.3 ns fast)
+   * - DR-56
+     - A grade patch that adds a stage between read and write and leaves an
+       address pipeline one cycle off passes CI's flow through global
+       placement, the equivalence proof (the netlist equals the patched RTL),
+       the floorplan check and the early run. The mismatch with the model
+       shows only in the full sign-off build.
+     - serious
+     - CI runs the grade's bench through the sign-off command
+       (``--only lock,design,bench``), with mutants on the grade's own patch
+       where it has one.
+     - CI on every landing, with the grade's sign-off configuration
+   * - DR-57
+     - The die is release 1.3's, so upsizing and added registers raise the
+       utilization, by about 0.24 points for each 1% of cell area. The
+       floorplan check holds cells and macros between 0.44 and 0.50 of the
+       core, and release 1.3 places at 0.478, so about 9% more cell area
+       fails it.
+     - minor
+     - the area that timing fixes add stays within the band, and the grade's
+       synthesized area at its freeze is recorded beside release 1.3's. A fix
+       that needs more area is a recorded conflict, not a new outline.
+     - the own floorplan check of the grade's layout (utilization 0.44 to
+       0.50), and the grade's synthesized area beside release 1.3's

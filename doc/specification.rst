@@ -1114,3 +1114,348 @@ pitch of 670 / 1.74^0.5 = 508 um, against the 151.2 um used. The full load
 at sign-off is 29.9 mW at the typical corner, against 20.5 mW at two lanes,
 about 0.012 W/mm2 over the core, and the static drop is 0.079% on ``VDD`` and
 0.128% on ``VSS`` (runs/x4_signoff.rst).
+
+Speed grade swd_x4_128
+----------------------
+
+The speed grade ``swd_x4_128`` is the four-lane part of release 1.3 closed at
+128 MHz (7.8125 ns), four times the receive sample clock of a 32 MHz probe.
+Its function, registers, result words and ``ID`` (0x5357_0004) are those of
+release 1.3, so the released bench of the four-lane part runs on it
+unchanged. It keeps release 1.3's die (1,986.72 x 1,513.26 um), macro
+placement and pin positions, so its LEF has the footprint and pins of 1.3's
+and the grade takes the same place on the chip. Placement, cell sizes, the
+clock tree and routing are its own.
+
+The grade's source is the derivative's source with a patch of its own, made
+only where a timing report calls for it. Its sign-off configuration includes
+the grade's locked limits, and its functional constraints set ``clk_core`` to
+7.8125 ns. The constraints of release 1.3 stay at 8.680 ns.
+
+Every other target of the four-lane part stands:
+
+.. list-table:: Targets kept from release 1.3
+   :header-rows: 1
+   :widths: 35 65
+
+   * - target
+     - figure
+   * - register clock, scan shift
+     - ``clk_reg`` 50 MHz, asynchronous to ``clk_core``, and scan shift at
+       25 MHz
+   * - clock uncertainty
+     - 0.26 ns setup, 0.05 ns hold
+   * - OCV and corners
+     - 5%, slow (1.08 V, 125 C) and fast
+   * - port budgets
+     - tracker 3.5 ns, results 4.3 ns, register port 9 ns on ``clk_reg``
+   * - layers
+     - signals on Metal2 to Metal5, grid on Metal5 and TopMetal1, TopMetal2
+       empty
+   * - static IR drop
+     - at most 3% per rail
+   * - idle power
+     - at most 15% of full load
+   * - tile period
+     - at most 4,352 core cycles (4,168 stall-free), no bank-conflict stall
+   * - fit
+     - at most 30,000 core cycles (``bench_fit_cycles``)
+   * - read-to-write latency
+     - at most 12 cycles (``LATENCY`` is 10 at release 1.3)
+
+Cycle counts are core cycles, so a tile now takes 32.6 us instead of 36.2 us.
+A few figures in time move with the clock. The minimum core reset of four
+``clk_core`` cycles is 31.25 ns, which still covers the 20 - 7.8125 = 12.2 ns
+that the ``cfg_pending`` flag needs. The held words of the crossings are timed
+by a bound of one core period, now 7.8125 ns.
+
+Timing budget at 7.8125 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The period is 0.8675 ns shorter than release 1.3's. The budgets below are at
+the slow corner with 5% OCV and 0.26 ns of setup uncertainty. SRAM figures
+come from the macro's slow Liberty (1.08 V, 125 C) and register figures from
+the standard cells' slow Liberty, at the slews of release 1.3's layout.
+
+The SRAM read is the longest path. The read register stands at the pins with
+no logic before it, and the macro clock lead adds to the time it has:
+
+.. list-table:: SRAM read
+   :header-rows: 1
+   :widths: 70 30
+
+   * - item
+     - ns
+   * - ``A_DOUT`` from ``A_CLK``, rising output, over the table's slews and
+       loads (falling output 6.272 to 6.552)
+     - 6.382 to 6.688
+   * - the same with the 5% late derate
+     - 6.701 to 7.022
+   * - setup and wire into the read register
+     - 0.10
+   * - setup uncertainty
+     - 0.26
+   * - needed
+     - 7.061 to 7.382
+   * - available, 7.8125 plus the lead's floor of 0.6, less about 0.08 of
+       OCV on the lead's branches
+     - 8.33
+   * - worst slack at the floor
+     - 0.95
+
+Without any lead the path would still meet by 0.43 ns.
+
+SRAM clock lead
+~~~~~~~~~~~~~~~
+
+The macros' clock keeps its floor of 0.6 ns ahead of their registers at the
+slow corner and 0.3 ns at the fast one (DR-55). The floor comes from SRAM
+input hold on a register that drives its pin directly:
+
+.. code-block:: text
+
+   lead >= hold + 0.05 - register clock to pin + OCV below the common point
+
+On release 1.3's layout the input that needs the most lead is bit 0 of
+``A_DIN`` of bank 6:
+
+.. list-table:: Lead needed for SRAM input hold
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - item
+     - slow (ns)
+     - fast (ns)
+   * - ``A_CLK`` slew, data slew at the pin
+     - 0.046, 0.157
+     - 0.019, 0.064
+   * - hold of ``A_DIN``, rising data
+     - 0.784
+     - 0.311
+   * - hold uncertainty
+     - 0.05
+     - 0.05
+   * - register clock to pin, early (``sg13g2_sdfrbpq_1`` clock to output
+       and wire)
+     - 0.360
+     - 0.145
+   * - lead needed after OCV
+     - 0.474
+     - 0.216
+   * - 5% on the branches below the bank's clock gate (register side
+       1.32 ns slow and 0.52 ns fast, macro side 0.28 and 0.12 ns)
+     - 0.080
+     - 0.032
+   * - lead needed
+     - 0.554
+     - 0.248
+   * - floor
+     - 0.6
+     - 0.3
+
+The slow hold is interpolated in the rising table of ``A_DIN`` between 0.8251
+and 0.7460 ns at a clock slew of 0.0288 ns and 0.8346 and 0.7555 ns at
+0.0616 ns, for data slews of 0.1072 and 0.1920 ns. The register's clock to
+output is 0.379 ns at a 0.081 ns clock slew and 14.5 fF, between 0.2720 and
+0.3918 ns at 0.0186 ns and 0.3154 and 0.4352 ns at 0.0966 ns (1 and 23.4 fF),
+and 0.360 ns with the early derate of 0.95. The largest hold at these slews
+on any input is 0.829 ns (bit 31 of ``A_DIN`` of bank 3, data slew 0.108 ns),
+but a buffer after that register puts 0.88 ns between its clock and the pin,
+so it needs less lead. The enables hold 0.28 to 0.30 ns, and ``A_BM`` is tied
+and has no check.
+
+The floor is the minimum that the own clock check holds. Release 1.3 built
+0.949 ns at the slow corner and 0.387 ns at the fast one at its worst flop,
+and 0.97 to 1.22 ns at the slow corner over the registers that drive the
+SRAM inputs. The grade keeps that lead. Its own layout has other slews, so
+hold is signed off and repaired at both corners on it.
+
+SRAM write, ports and logic
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SRAM write launches from a register whose clock lags the macro's by the
+lead:
+
+.. list-table:: SRAM write
+   :header-rows: 1
+   :widths: 70 30
+
+   * - item
+     - ns
+   * - register clock to output and the source select
+     - about 0.6
+   * - wire and SRAM setup on the enables
+     - up to 0.85
+   * - setup uncertainty
+     - 0.26
+   * - lead (release 1.3, worst flop)
+     - 0.95
+   * - slack, 7.8125 - 0.95 - 0.26 - 0.6 - 0.85
+     - 5.15
+
+The enables' setup is 0.59 ns (``A_MEN``) and 0.58 ns (``A_WEN``) at release
+1.3's slews, and the rising tables reach 0.85 ns only at a data slew of
+0.595 ns. Address and data have negative setup (-0.42 and -0.52 ns at worst).
+At the largest lead of 1.22 ns and its OCV the slack is still about 4.8 ns,
+so the write side is not at risk and the lead stays as release 1.3 built it.
+
+Each port register stays at its pin. The port budgets count from the mean
+clock arrival at the port registers, so the tracker input's 3.5 ns leaves
+7.8125 - 3.5 - 0.26 = 4.05 ns inside the block and the results' 4.3 ns
+leaves 3.25 ns. The register port stays on ``clk_reg`` with 9 ns each way.
+
+The logic loses 0.8675 ns of period, so every path of release 1.3 with less
+than +0.868 ns of setup slack at the slow corner fails at the grade unless it
+changes. The paths of release 1.3's sign-off with less than +1.38 ns of slack
+at 8.68 ns are listed by unit in the grade's run record of its path list. The
+worst are:
+
+.. list-table:: Worst setup paths of release 1.3, slow corner
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - path
+     - slack at 8.68 ns
+     - at 7.8125 ns, unchanged
+   * - address of bank 6: ``u_ctrl/pass`` through the network's address
+       permutation (five XNORs) into ``g_bank[6]`` ``pin_address``
+     - +0.804
+     - -0.064
+   * - the network's lane select into the butterfly's pre-shift
+     - +0.871
+     - +0.003
+   * - the fit, on an earlier layout of the same netlist
+     - +0.645
+     - -0.223
+
+On the bank 6 path two stages with 1.3 ns transitions drive the long wire to
+the bank. Each listed path is fixed at its cause: placement and sizing where
+the report shows wire or a weak driver, and a register where logic depth is
+the cause. A stage in the read-to-write path may bring ``LATENCY`` to 11 with
+the tile unchanged at 4,168 cycles, because the gap before each pass stays
+12. The limit is 12.
+
+Fit cycles
+~~~~~~~~~~
+
+The fit's cycle count is part of what the part promises, so the fit's paths
+are closed by placement, sizing and restructuring inside a cycle first. A
+stage that adds fit cycles is taken only where the shortest pushes of the
+four-lane schedule (four tiles at 16 valid bins, six at the full band) and
+``bench_fit_cycles`` as release 1.3 defines it still hold, as measured by the
+locked bench on the grade's RTL (DR-54).
+
+.. list-table:: Fit against the shortest pushes, release 1.3
+   :header-rows: 1
+
+   * - push
+     - fit alone
+     - tiles of the push
+     - cycles in hand
+   * - four tiles at 16 bins
+     - 14,567
+     - 4 x 4,168 = 16,672
+     - 2,105
+   * - six tiles at 24 bins
+     - 21,519
+     - 6 x 4,168 = 25,008
+     - 3,489
+
+A stage costs a cycle each time an operation passes through it, and the
+program runs over every point in each of six iterations, so a stage that adds
+d cycles to a point's work costs 6 v d cycles for v valid bins. The two pushes
+allow d up to 21 at 16 bins and 24 at 24 bins. The thresholds of the
+four-lane schedule between them (four tiles up to 18 valid bins, five up to
+23) have only 367 and 190 cycles in hand, so any added fit cycle moves them,
+and this section then states the grade's own thresholds.
+``bench_fit_cycles`` includes the wait behind a running fit (25,609 cycles at
+release 1.3) and stays at most 30,000.
+
+Area on the fixed die
+~~~~~~~~~~~~~~~~~~~~~
+
+The die does not move, so the area that timing fixes add is bounded by the
+floorplan check's band, cells and macros between 0.44 and 0.50 of the core.
+Release 1.3 places at 0.478. Each 1% of synthesized cell area (7,108 of
+710,782 um2) adds 0.24 points over the core of 1,966.56 x 1,493.10 um
+(2,936,271 um2), so about 9% more cell area reaches 0.50. A fix that needs
+more area than the band allows is recorded as a conflict, and the outline
+stays (DR-57).
+
+.. list-table:: Synthesized area, flops at their scan twin's area
+   :header-rows: 1
+
+   * - netlist
+     - cells
+     - cell area (um2)
+   * - four-lane part at its RTL freeze
+     - 37,212
+     - 710,782
+   * - release 1.3, as released
+     - 37,134
+     - 711,744
+   * - grade, synthesized against 7.8125 ns (its freeze)
+     - 37,449
+     - 715,458
+
+The grade's netlist is 0.5% larger than release 1.3's, and its final layout
+places at 0.482 of the core.
+
+Clock, power and crossings
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock tree is rebuilt for the grade with release 1.3's structure: a gated
+branch for each unit and bank, and the macro lead from the delay cells on
+each bank's register branch. Full-load power rises about with frequency, and
+idle power, mostly the clock tree, rises with it, so the idle share stays
+near 8%. The grid is not changed. The grade's figures below are estimates
+scaled from release 1.3 by 128 / 115.2.
+
+.. list-table:: Power and drop
+   :header-rows: 1
+
+   * - figure
+     - release 1.3
+     - grade, estimate
+   * - standard cells at full load (own check)
+     - 29.776 mW
+     - about 33 mW
+   * - idle share
+     - 8.1%
+     - near 8%
+   * - static drop, ``VDD`` and ``VSS``
+     - 0.117% and 0.132%
+     - about 0.13% and 0.15%
+
+The channel-crossing rule of the four-lane floorplan (every long net from
+register to register, none reaching another through logic) holds on the
+grade's layout by the unit regions, not by the placer's choice, so that a
+placement or sizing change for timing cannot break it. The check of the
+channel crossings runs on every layout of the grade.
+
+Grade as built
+~~~~~~~~~~~~~~
+
+The grade closed without an RTL change, so it has no patch of its own, its
+RTL is release 1.3's and its fit, tile and latency figures are release 1.3's
+(the fit alone 14,567 cycles at 16 points and 21,519 at 24, the tile 4,168
+cycles, ``LATENCY`` 10). Its layout differs from release 1.3's in four
+ways:
+
+- Every unit whose nets can cross the channel has a region: the engine below
+  the select band, the sequencer, the network's control, the results unit and
+  the top level's gates in a band just above it, the peak search, loader and
+  BIST port above that, and the fit and register file in the upper channel
+  and the north region. Every ninth row of these regions is left free for
+  the clock tree's buffers. The crossing check holds every net with logic at
+  an end to the rows of its cells' regions, so the rule holds for any
+  placement inside them.
+- The pins are put back from release 1.3's outline rather than placed again.
+- Logic that timing repair makes joins the region of its neighbours before
+  each detailed placement.
+- The layout's constraints hold ``test_mode`` at 0, since it selects nothing
+  but the reset synchronizers' bypass, which sign-off times in shift mode
+  alone.
+
+The record of the grade's floorplan gives where each unit stands and why,
+and the layouts tried.
