@@ -91,7 +91,7 @@ $(BUILD)/early.passed: $(BUILD)/early.sha
 check-floorplan: $(PLACE)/swd.def
 	python3 flow/check_floorplan.py --def $(PLACE)/swd.def --config $(FLOOR_CONFIG) --package $(FLOOR_PACKAGE)
 
-picture: runs/swd_placed.png runs/swd_layout.png runs/swd_spares.png runs/swd_rev2_eco.png runs/swd_x4_layout.png
+picture: runs/swd_placed.png runs/swd_layout.png runs/swd_spares.png runs/swd_rev2_eco.png runs/swd_x4_layout.png runs/swd_x4_128_layout.png
 
 runs/swd_placed.png: $(PLACE)/swd.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACE)/swd.def PICTURE_PNG=$@ \
@@ -245,3 +245,9 @@ include tools/views.mk
 include tools/eco.mk
 include tools/x4.mk
 include tools/x4_128.mk
+
+# The speed grade's final layout.
+runs/swd_x4_128_layout.png: build/swd_x4_128/final/swd.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=build/swd_x4_128/final/swd.def PICTURE_PNG=$@ \
+	    openroad -no_splash -exit flow/picture.tcl > build/swd_x4_128/picture_layout.log 2>&1 \
+	    || { tail -20 build/swd_x4_128/picture_layout.log; exit 1; }
