@@ -1458,4 +1458,6 @@ ways:
   alone.
 
 The record of the grade's floorplan gives where each unit stands and why,
-and the layouts tried.
+and the layouts tried. Measured on the grade's layout, the standard cells
+take 30.70 mW at full load and 2.22 mW idle (7.2%), less than the estimate
+above, and the static drop is 0.11% on ``VDD`` and 0.08% on ``VSS``.
