@@ -64,3 +64,24 @@ swd_x4,setup_slack_ns,0.645335
 swd_x4,synth_cells,37204
 swd_x4,timed_endpoints,32564
 swd_x4,wire_length_um,3.88299e+06
+swd_x4_128,bench_bank_stalls,0
+swd_x4_128,bench_busy_end_ns,196968
+swd_x4_128,bench_busy_start_ns,99287
+swd_x4_128,bench_fit_cycles,25609
+swd_x4_128,bench_idle_end_ns,4.69583e+06
+swd_x4_128,bench_idle_start_ns,4.67583e+06
+swd_x4_128,bench_lanes,4
+swd_x4_128,bench_tile_cycles,4168
+swd_x4_128,cell_area_um2,831139
+swd_x4_128,core_area_um2,2.52742e+06
+swd_x4_128,die_area_um2,3.00642e+06
+swd_x4_128,excepted_endpoints,4594
+swd_x4_128,exceptions,16
+swd_x4_128,hold_slack_ns,0.007886
+swd_x4_128,max_delays_ns,47.8125
+swd_x4_128,period_ns,7.8125
+swd_x4_128,power_mw,35.826
+swd_x4_128,setup_slack_ns,0.272991
+swd_x4_128,synth_cells,37441
+swd_x4_128,timed_endpoints,32732
+swd_x4_128,wire_length_um,4.14081e+06
