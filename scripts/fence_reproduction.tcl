@@ -58,6 +58,28 @@ proc fence_at {index} {
 
 # BELOW AND ABOVE
 # Row heights above the first row, not the count of rows, index the check's row table.
+set probe_heights [lmap index $::env(REPRODUCTION_ROWS) {lindex $::rows $index 1}]
 foreach index $::env(REPRODUCTION_ROWS) {
     fence_at $index
+}
+
+# ROWS ACROSS THE GAP
+# The same fences once rows fill the gap under the upper macro row, so that the count of rows
+# equals the row heights from the first to the last: each case then gets a verdict. These rows
+# exist only in this session.
+set row0 [lindex $::rows 0 0]
+set added 0
+for {set index 1} {$index < [llength $::rows]} {incr index} {
+    set below [lindex $::rows [expr {$index - 1}] 1]
+    for {set y [expr {$below + $height}]} {$y < [lindex $::rows $index 1]} {incr y $height} {
+        set orient [expr {(($y - $first) / $height) % 2 ? "MX" : "R0"}]
+        odb::dbRow_create $block gap_row_$added [$row0 getSite] [[$row0 getBBox] xMin] $y $orient HORIZONTAL \
+            [$row0 getSiteCount] [$row0 getSpacing]
+        incr added
+    }
+}
+set rows [lsort -integer -index 1 [lmap row [$block getRows] {list $row [[$row getBBox] yMin]}]]
+puts "rows: [llength $rows] after $added rows across the gap"
+foreach y $probe_heights {
+    fence_at [lsearch -integer -index 1 $::rows $y]
 }
