@@ -100,6 +100,17 @@ x128-fence-reproduction:
 	    openroad -no_splash -exit -threads 1 scripts/fence_reproduction.tcl > $(X128)/checks/fence_reproduction.log 2>&1; \
 	    grep -E '^(rows|fence)' $(X128)/checks/fence_reproduction.log
 
+# The short case behind the status test's open rows: the core period as the simulator runs it at
+# the sign-off's resolution against the one the bench's common-period search computes, at the
+# grade's clock and at 8.68 ns, where the two agree.
+.PHONY: x128-clock-reproduction
+x128-clock-reproduction:
+	mkdir -p $(X128)/checks/clock_resolution
+	$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal --Mdir $(X128)/checks/clock_resolution \
+	    -o clock_resolution x4_128/clock_resolution.sv > $(X128)/checks/clock_resolution/build.log 2>&1 \
+	    || { tail -5 $(X128)/checks/clock_resolution/build.log; exit 1; }
+	for period in $(X128_PERIOD) 8.68; do $(X128)/checks/clock_resolution/clock_resolution +period_ns=$$period | grep -i '^clock resolution'; done
+
 # STATUS TEST BESIDE THE GRADE'S CLOCK
 # The bench repeats its reset cases over the common period of the two clocks and refuses one over
 # 100 us; 7.8125 ns and 20 ns repeat only every 156.26 us. The status test therefore runs at the
