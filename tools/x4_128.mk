@@ -100,6 +100,21 @@ x128-fence-reproduction:
 	    openroad -no_splash -exit -threads 1 scripts/fence_reproduction.tcl > $(X128)/checks/fence_reproduction.log 2>&1; \
 	    grep -E '^(rows|fence)' $(X128)/checks/fence_reproduction.log
 
+# A probe, not a check of sign-off: the status test at the grade's clock on a copy of the bench
+# whose common-period search takes the periods as the simulator runs them and whose status
+# watchdog allows the longer repeats (x4_128/status_probe.patch).
+.PHONY: x128-status-probe
+x128-status-probe: x128-sources
+	rm -rf $(X128)/status_probe
+	mkdir -p $(X128)/status_probe/tb
+	cp $(X128_SRC)/tb/swd_tb.sv $(X128)/status_probe/tb/
+	patch -p1 -s -d $(X128)/status_probe < x4_128/status_probe.patch
+	python3 scripts/activity.py harness --out $(X128)/status_probe
+	$(X4_ASSERT_SIM) --top swd_tb $(subst $(X4_ASSERT),$(X128)/status_probe,$(X4_ASSERT_MODELS)) $(X128_RTL) \
+	    $(X128)/status_probe/tb/swd_tb.sv +test=status +period_ns=$(X128_PERIOD) > $(X128)/status_probe/status.log 2>&1; \
+	    grep -E '^(status case reset_pending|[0-9]+ of [0-9]+ status cases|BENCH)' $(X128)/status_probe/status.log; \
+	    grep -q '^BENCH PASS' $(X128)/status_probe/status.log
+
 # The short case behind the status test's open rows: the core period as the simulator runs it at
 # the sign-off's resolution against the one the bench's common-period search computes, at the
 # grade's clock and at 8.68 ns, where the two agree.
