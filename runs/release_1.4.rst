@@ -231,7 +231,9 @@ build and in a third build folder (built with 8, 4 and 6 threads).
 What was not run
 ----------------
 
-- The release bars of the grade, for the open items above.
+- The release bars of the grade, for the open items above, in this run.
+  They were run once afterwards on the same layout (``x4_128_open_rows.rst``:
+  SIGNOFF FAIL on the open rows only).
 - The locked bench's status test at 7.8125 ns, which the bench refuses; it
   ran at 7.75 and 7.84 ns instead, on the RTL and on the final netlist.
 - ATPG, a strict SRAM antenna deck, SRAM power against a datasheet, and

@@ -214,6 +214,11 @@ the regions, stands in (``make x128-placement``)::
 
     PLACEMENT CHECK PASS: 161450 cells, 41318 of them in 13 regions
 
+The short case was extended afterwards: the same fences all pass once rows
+fill the gap under the upper macro row in the case's own session, so the
+check's row table is sized by the count of rows and indexed by height
+(``x4_128_open_rows.rst``, with the sign-off command at version 1.6d).
+
 That check was seen to fail on a DEF with one engine cell moved into the
 north region (``Region placement check failed (1)``).
 
