@@ -115,6 +115,14 @@ x128-status-probe: x128-sources
 	    grep -E '^(status case reset_pending|[0-9]+ of [0-9]+ status cases|BENCH)' $(X128)/status_probe/status.log; \
 	    grep -q '^BENCH PASS' $(X128)/status_probe/status.log
 
+# The same probe on the layout's netlist, built as the own checks build it, in the probe's folder.
+.PHONY: x128-status-probe-netlist
+x128-status-probe-netlist: x128-status-probe
+	cp $(X128_SRC)/tb/reset_watch.sv $(X128)/status_probe/tb/
+	$(MAKE) --no-print-directory own-status BUILD=$(X128) OWN=$(X128)/status_probe/own RTL="$(X128_RTL)" \
+	    OWN_TB=$(X128)/status_probe/tb FLOW_CONFIG=x4_128/config.mk OWN_CONFIG=$(X128)/flow_config.mk \
+	    FUNC_SDC=$(X128_SDC) OWN_PERIOD=$(X128_PERIOD) OWN_STATUS_PERIODS=$(X128_PERIOD) OWN_BUILD_JOBS=8
+
 # The short case behind the status test's open rows: the core period as the simulator runs it at
 # the sign-off's resolution against the one the bench's common-period search computes, at the
 # grade's clock and at 8.68 ns, where the two agree.
