@@ -251,3 +251,31 @@ runs/swd_x4_128_layout.png: build/swd_x4_128/final/swd.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=build/swd_x4_128/final/swd.def PICTURE_PNG=$@ \
 	    openroad -no_splash -exit flow/picture.tcl > build/swd_x4_128/picture_layout.log 2>&1 \
 	    || { tail -20 build/swd_x4_128/picture_layout.log; exit 1; }
+
+# STRICT ANTENNA DECK
+# The kit's antenna deck, made stricter at run time (scripts/strict_antenna_deck.py), on a level's
+# final GDS; the sign-off command runs the kit's own. The short case is a gate on a long Metal1
+# wire with no diode, on which the check must fail.
+KLAYOUT ?= klayout
+KLAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+ANTENNA_KIT_DECK = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
+STRICT_ANTENNA_GDS ?= $(X128)/final/swd.gds
+STRICT_ANTENNA_TOP ?= swd
+STRICT_ANTENNA_OUT ?= $(dir $(patsubst %/,%,$(dir $(STRICT_ANTENNA_GDS))))antenna
+
+.PHONY: strict-antenna strict-antenna-case
+strict-antenna:
+	test -f $(STRICT_ANTENNA_GDS) || { echo "STRICT ANTENNA FAIL: no $(STRICT_ANTENNA_GDS)"; exit 1; }
+	rm -rf $(STRICT_ANTENNA_OUT)
+	mkdir -p $(STRICT_ANTENNA_OUT)
+	python3 scripts/strict_antenna_deck.py $(ANTENNA_KIT_DECK) $(STRICT_ANTENNA_OUT)/strict.drc
+	$(KLAYOUT) -b -r $(STRICT_ANTENNA_OUT)/strict.drc -rd input=$(abspath $(STRICT_ANTENNA_GDS)) \
+	    -rd topcell=$(STRICT_ANTENNA_TOP) -rd report=$(abspath $(STRICT_ANTENNA_OUT))/strict.lyrdb \
+	    > $(STRICT_ANTENNA_OUT)/strict.log 2>&1 || { tail -5 $(STRICT_ANTENNA_OUT)/strict.log; exit 1; }
+	python3 scripts/antenna_report.py $(STRICT_ANTENNA_OUT)/strict.lyrdb $(STRICT_ANTENNA_OUT)/strict.log
+
+strict-antenna-case:
+	mkdir -p build/antenna_case/final
+	$(KLAYOUT_PYTHON) scripts/antenna_case.py build/antenna_case/final/case.gds
+	! $(MAKE) --no-print-directory strict-antenna STRICT_ANTENNA_GDS=build/antenna_case/final/case.gds \
+	    STRICT_ANTENNA_TOP=antenna_case
