@@ -236,5 +236,6 @@ What was not run
   SIGNOFF FAIL on the open rows only).
 - The locked bench's status test at 7.8125 ns, which the bench refuses; it
   ran at 7.75 and 7.84 ns instead, on the RTL and on the final netlist.
-- ATPG, a strict SRAM antenna deck, SRAM power against a datasheet, and
+- ATPG, a strict SRAM antenna deck (run afterwards on the same GDS files,
+  0 markers: ``strict_antenna.rst``), SRAM power against a datasheet, and
   density, as for release 1.3.

@@ -80,9 +80,21 @@ with a copy of the bench changed in those two places only
     0 of 185 status cases failed
     BENCH PASS
 
-The probe ran in the project's own simulator on the RTL only, not in the
-sign-off command's simulator and not on a netlist. The unchanged bench at
-the same clock is the sign-off run below, which fails. The bench is locked,
+``make x128-status-probe-netlist`` runs the same probe on the layout's
+netlist (the final DEF's, with the kit's cells read from the typical
+Liberty), built as the own checks build their netlist runs, in Verilator
+at 1 ps (25 minutes, most of it the compile)::
+
+    netlist test=status at 7.8125 ns: pass
+    STATUS CHECK: 0 of 1 periods failed on the layout's netlist
+    status case reset_pending: 160 reset positions in a configuration transfer, 0 with cfg_pending falling and rising again
+    0 of 185 status cases failed
+    BENCH PASS
+
+The probes are not the sign-off command's runs: its coverage and mutant runs
+and its netlist runs from several random starts were not made with the
+changed bench. The unchanged bench at the same clock is the sign-off run
+below, which fails. The bench is locked,
 so ``bench``, ``coverage``, ``mutants`` and ``gatesim`` stay open until the
 locked bench computes its period as the clock runs and allows the longer
 repeats.
