@@ -139,7 +139,8 @@ runs/global_route_map.png: $(FINAL)/swd.def $(FINAL)/swd.gds flow/picture_spares
 SIGNOFF_JOBS ?= 4
 SIGNOFF_LEVELS = swd swd_rev2 swd_x4 swd_x4_128
 OWN_CHECK_TARGETS = swd:own-checks swd_rev2:own-checks-eco swd_x4:own-checks-x4 swd_x4_128:own-checks-x128
-LAYOUT_CHECK_TARGETS = x4-assertions x4-units x128-assertions x128-status x128-units x128-units-final x128-outline x128-placement
+LAYOUT_CHECK_TARGETS = x4-assertions x4-units x128-assertions x128-units x128-units-final x128-outline x128-placement \
+    x128-port-cells x128-port-cells-case
 
 signoff: $(FINAL)/swd.gds eco x4-layout x128-layout
 	mkdir -p build/signoff
@@ -155,7 +156,7 @@ signoff: $(FINAL)/swd.gds eco x4-layout x128-layout
 	done; \
 	for check in $(LAYOUT_CHECK_TARGETS); do \
 	    $(MAKE) --no-print-directory $$check > build/signoff/$$check.log 2>&1 || failed=$$((failed + 1)); \
-	    echo "$$check:"; grep -E '^(ASSERTIONS|STATUS TEST|PASS|FAIL|OUTLINE CHECK|PLACEMENT CHECK)' build/signoff/$$check.log; \
+	    echo "$$check:"; grep -E '^(ASSERTIONS|PASS|FAIL|OUTLINE CHECK|PLACEMENT CHECK|PORT CELLS)' build/signoff/$$check.log; \
 	done; \
 	echo "SIGNOFF TARGET: $$failed of $$(($(words $(SIGNOFF_LEVELS) $(OWN_CHECK_TARGETS) $(LAYOUT_CHECK_TARGETS)))) runs failed"; test $$failed -eq 0
 

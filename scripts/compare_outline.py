@@ -276,8 +276,14 @@ def check(args):
         problems = differences(reference["design"], found["design"]) + differences(reference["die"], found["die"])
         record("DEF design and die", problems, f"{design}, {micron(width)} x {micron(height)} um")
         count, site, *extent = reference["rows"]["rows"][0].split()
-        record("DEF core rows", differences(reference["rows"], found["rows"]),
-               f"{count} rows of {site} from ({extent[0]}, {extent[1]}) to ({extent[2]}, {extent[3]}) um")
+        expected_rows = reference["rows"]
+        if args.rows_added:
+            # A layout that puts rows back inside the reference's extent: the same site and extent,
+            # with the given number of rows more.
+            expected_rows = {"rows": [" ".join([str(int(count) + args.rows_added), site, *extent])]}
+        record("DEF core rows", differences(expected_rows, found["rows"]),
+               f"{int(count) + args.rows_added} rows of {site} from ({extent[0]}, {extent[1]}) to ({extent[2]}, {extent[3]}) um"
+               + (f", {count} as the reference and {args.rows_added} added within its extent" if args.rows_added else ""))
         problems = differences(reference["macro"], found["macro"]) + ([] if found["macro"] else ["no macro found"])
         record("DEF macros", problems, f"{len(found['macro'])} macros, each at its reference position and orientation")
         problems = differences(reference["pin"], found["pin"]) + ([] if found["pin"] else ["no pin found"])
@@ -317,6 +323,8 @@ def main():
     checker.add_argument("--reference", required=True)
     checker.add_argument("--def", dest="def_path")
     checker.add_argument("--lef")
+    checker.add_argument("--rows-added", type=int, default=0,
+                         help="rows that the layout adds within the reference's row extent")
     args = parser.parse_args()
     return write(args) if args.command == "write" else check(args)
 

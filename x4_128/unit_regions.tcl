@@ -135,3 +135,6 @@ fence search $search [striped_boxes [$core xMin] $control_top [$core xMax] $sear
 fence upper $upper [concat [striped_boxes [$core xMin] $search_top [$core xMax] $high_top $bank_boxes] \
     [striped_boxes [$core xMin] $north_bottom [$core xMax] [$core yMax] {}]]
 
+
+# ROWS ACROSS THE UPPER MACRO ROW
+source [file join [file dirname [file normalize [info script]]] gap_rows.tcl]
