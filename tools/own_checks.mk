@@ -82,8 +82,7 @@ own-checks-x128:
 	done
 	$(MAKE) --no-print-directory own-checks BUILD=$(X128) OWN=$(OWN_X128) RTL="$(X128_RTL)" OWN_TB=$(X128_SRC)/tb \
 	    FLOW_CONFIG=x4_128/config.mk OWN_CONFIG=$(X128)/flow_config.mk OWN_SPARE_FLOPS=66 \
-	    FUNC_SDC=$(X128_SDC) OWN_PERIOD=$(X128_PERIOD) OWN_STEPS="$(OWN_STEPS) revision status" \
-	    OWN_STATUS_PERIODS="$(X128_STATUS_PERIODS)"
+	    FUNC_SDC=$(X128_SDC) OWN_PERIOD=$(X128_PERIOD) OWN_STEPS="$(OWN_STEPS) revision"
 
 # FREE METAL2 AT THE REVISION PAIRS
 # Only the derivative keeps a track free at each pair (DR-35), so only its own checks run this.
@@ -183,21 +182,6 @@ own-power: $(OWN_GATES)
 	python3 scripts/idle_power.py --log $(OWN_POWER)/workload.log --saif $(OWN_POWER) \
 	    --def $(OWN_LAYOUT)/swd.def --spef $(OWN_LAYOUT)/swd.spef --sdc $(FUNC_SDC) \
 	    --scope activity_window/bench/dut --work $(OWN_POWER)
-
-# STATUS TEST ON THE NETLIST
-# A level whose clock period the bench's status test refuses runs it on the layout's netlist at
-# the periods given, with the workload's build.
-OWN_STATUS_PERIODS ?=
-
-.PHONY: own-status
-own-status: $(OWN_GATES)
-	@test -n "$(OWN_STATUS_PERIODS)" || { echo "STATUS CHECK FAIL: no periods given"; exit 1; }
-	@failed=0; for period in $(OWN_STATUS_PERIODS); do \
-	    $(OWN_GATES) +test=status +period_ns=$$period +verilator+rand+reset+2 > $(OWN_POWER)/status_$$period.log 2>&1; \
-	    if grep -q '^BENCH PASS' $(OWN_POWER)/status_$$period.log; then echo "netlist test=status at $$period ns: pass"; \
-	    else failed=$$((failed + 1)); echo "netlist test=status at $$period ns: FAIL"; grep -m 3 '^ERROR' $(OWN_POWER)/status_$$period.log; fi; \
-	done; \
-	echo "STATUS CHECK: $$failed of $(words $(OWN_STATUS_PERIODS)) periods failed on the layout's netlist"; test $$failed -eq 0
 
 # RANDOM START
 # The bench's start run from random start states, on the RTL and on the layout's netlist, whose

@@ -1,13 +1,15 @@
 # SPEED GRADE swd_x4_128
 # The four-lane part at 7.8125 ns. Its sources are the four-lane part's (the same patches on a
-# copy of the frozen RTL and bench), with the grade's own RTL patch after them where it has one.
+# copy of the frozen RTL and bench), with the grade's own bench patch after them (the common
+# period as the simulator runs the clocks, and the status test's longer watchdog) and its own RTL
+# patch where it has one.
 # Its synthesis, layout and checks are the block's rules, made in a build folder of its own with
 # the grade's flow settings, functional constraints and sign-off level.
 X128 ?= build/swd_x4_128
 X128_SRC = $(X128)/src
 X128_PERIOD = 7.8125
 X128_SDC = x4_128/swd_func.sdc
-X128_PATCHES = $(X4_PATCHES) $(wildcard x4_128/rtl.patch)
+X128_PATCHES = $(X4_PATCHES) x4_128/tb.patch $(wildcard x4_128/rtl.patch)
 X128_RTL = $(addprefix $(X128_SRC)/,$(RTL))
 X128_SCRIPTS = flow/config.mk x4/config.mk $(sort $(wildcard x4/*.tcl x4_128/*.tcl))
 X128_MAKE = $(MAKE) --no-print-directory BUILD=$(X128) RTL="$(X128_RTL)" FLOW_CONFIG=x4_128/config.mk GDS_WITHOUT_DATES=1 \
@@ -76,56 +78,58 @@ x128-units-final:
 	python3 scripts/unit_floorplan.py --regions $(X128)/final/swd.def
 
 # OUTLINE
-# Die, rows, macros and pins against release 1.3's, and the hand-off LEF where it is written.
+# Die, rows, macros and pins against release 1.3's, and the hand-off LEF where it is written. The
+# grade's rows are 1.3's and the row segments that it adds across the upper macro row: five gaps
+# at each of 57 row heights (x4_128/gap_rows.tcl), within 1.3's row extent.
 X128_OUTLINE = x4_128/outline_1.3.txt
+X128_GAP_ROWS = 285
 x128-outline:
-	python3 scripts/compare_outline.py check --reference $(X128_OUTLINE) --def $(X128)/final/swd.def \
+	python3 scripts/compare_outline.py check --reference $(X128_OUTLINE) --def $(X128)/final/swd.def --rows-added $(X128_GAP_ROWS) \
 	    $(if $(wildcard $(X128)/views/swd.lef),--lef $(X128)/views/swd.lef)
 
 # PLACEMENT CHECK
-# The sign-off placement check stops without a verdict on the grade's north fence, so the
-# router's own check of the final layout stands in for it.
+# The router's own check of the final layout with the regions. The sign-off placement check reads
+# the grade's fences since the grade puts rows across the upper macro row; this check stays beside
+# it as the second reading of the same layout.
 x128-placement:
 	mkdir -p $(X128)/checks
 	PLACEMENT_DEF=$(X128)/final/swd.def $(LAYPNR) -exit -no_splash -threads 2 scripts/placement_check.tcl \
 	    > $(X128)/checks/placement.log 2>&1; status=$$?; \
 	    grep -E '^PLACEMENT CHECK' $(X128)/checks/placement.log || tail -5 $(X128)/checks/placement.log; test $$status -eq 0
 
-# The short case behind the stand-in: one fence of one row around one cell, in rows below and
-# above the row table's length, on the grade's final layout.
+# The short case behind the grade's rows across the upper macro row: one fence of one row around
+# one cell, in rows below and above the row table's length, on release 1.3's layout (the four-lane
+# part's, whose rows stop at the upper macro row as the grade's did before), then again after rows
+# fill the gap in the case's own session.
 .PHONY: x128-fence-reproduction
 x128-fence-reproduction:
 	mkdir -p $(X128)/checks
-	REPRODUCTION_DEF=$(X128)/final/swd.def REPRODUCTION_ROWS="0 208 209 227 228 282" \
+	REPRODUCTION_DEF=$(X4)/final/swd.def REPRODUCTION_ROWS="0 208 209 227 228 282" \
 	    openroad -no_splash -exit -threads 1 scripts/fence_reproduction.tcl > $(X128)/checks/fence_reproduction.log 2>&1; \
 	    grep -E '^(rows|fence)' $(X128)/checks/fence_reproduction.log
 
-# A probe, not a check of sign-off: the status test at the grade's clock on a copy of the bench
-# whose common-period search takes the periods as the simulator runs them and whose status
-# watchdog allows the longer repeats (x4_128/status_probe.patch).
-.PHONY: x128-status-probe
-x128-status-probe: x128-sources
-	rm -rf $(X128)/status_probe
-	mkdir -p $(X128)/status_probe/tb
-	cp $(X128_SRC)/tb/swd_tb.sv $(X128)/status_probe/tb/
-	patch -p1 -s -d $(X128)/status_probe < x4_128/status_probe.patch
-	python3 scripts/activity.py harness --out $(X128)/status_probe
-	$(X4_ASSERT_SIM) --top swd_tb $(subst $(X4_ASSERT),$(X128)/status_probe,$(X4_ASSERT_MODELS)) $(X128_RTL) \
-	    $(X128)/status_probe/tb/swd_tb.sv +test=status +period_ns=$(X128_PERIOD) > $(X128)/status_probe/status.log 2>&1; \
-	    grep -E '^(status case reset_pending|[0-9]+ of [0-9]+ status cases|BENCH)' $(X128)/status_probe/status.log; \
-	    grep -q '^BENCH PASS' $(X128)/status_probe/status.log
+# CELLS AT THE PINS
+# The first cell behind every input pin and the driver of every output stand within 60 um of the
+# pin on the grade's final layout (x4_128/port_cells.tcl puts them there). The case runs the same
+# check on release 1.3's layout, whose port buffers stand where the placer put them, and passes
+# only if the check fails there.
+X128_PORT_LIMIT = 60
+PORT_CELL_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
+.PHONY: x128-port-cells x128-port-cells-case
+x128-port-cells:
+	python3 scripts/port_cells.py --def $(X128)/final/swd.def --lef $(PORT_CELL_LEFS) --limit $(X128_PORT_LIMIT)
 
-# The same probe on the layout's netlist, built as the own checks build it, in the probe's folder.
-.PHONY: x128-status-probe-netlist
-x128-status-probe-netlist: x128-status-probe
-	cp $(X128_SRC)/tb/reset_watch.sv $(X128)/status_probe/tb/
-	$(MAKE) --no-print-directory own-status BUILD=$(X128) OWN=$(X128)/status_probe/own RTL="$(X128_RTL)" \
-	    OWN_TB=$(X128)/status_probe/tb FLOW_CONFIG=x4_128/config.mk OWN_CONFIG=$(X128)/flow_config.mk \
-	    FUNC_SDC=$(X128_SDC) OWN_PERIOD=$(X128_PERIOD) OWN_STATUS_PERIODS=$(X128_PERIOD) OWN_BUILD_JOBS=8
+x128-port-cells-case:
+	@python3 scripts/port_cells.py --def $(X4)/final/swd.def --lef $(PORT_CELL_LEFS) --limit $(X128_PORT_LIMIT) --show 3 \
+	    > $(X128)/port_cells_case.log 2>&1; status=$$?; cat $(X128)/port_cells_case.log; \
+	    if [ $$status -eq 1 ] && grep -qE '^PORT CELLS FAIL: [1-9][0-9]* of [0-9]+ pins have a cell farther' $(X128)/port_cells_case.log; \
+	    then echo "PORT CELLS CASE PASS: the check fails on release 1.3's layout, on pins that stand too far"; \
+	    else echo "PORT CELLS CASE FAIL: the check did not fail on release 1.3's layout for far pins (status $$status)"; exit 1; fi
 
-# The short case behind the status test's open rows: the core period as the simulator runs it at
-# the sign-off's resolution against the one the bench's common-period search computes, at the
-# grade's clock and at 8.68 ns, where the two agree.
+# The short case behind the grade's bench patch: the core period as the simulator runs it at the
+# sign-off's resolution against the one that the four-lane bench's common-period search computes,
+# at the grade's clock and at 8.68 ns, where the two agree.
 .PHONY: x128-clock-reproduction
 x128-clock-reproduction:
 	mkdir -p $(X128)/checks/clock_resolution
@@ -133,24 +137,3 @@ x128-clock-reproduction:
 	    -o clock_resolution x4_128/clock_resolution.sv > $(X128)/checks/clock_resolution/build.log 2>&1 \
 	    || { tail -5 $(X128)/checks/clock_resolution/build.log; exit 1; }
 	for period in $(X128_PERIOD) 8.68; do $(X128)/checks/clock_resolution/clock_resolution +period_ns=$$period | grep -i '^clock resolution'; done
-
-# STATUS TEST BESIDE THE GRADE'S CLOCK
-# The bench repeats its reset cases over the common period of the two clocks and refuses one over
-# 100 us; 7.8125 ns and 20 ns repeat only every 156.26 us. The status test therefore runs at the
-# nearest periods on either side whose common period is short and at which no reset position of
-# the test falls on a rising edge of clk_core: at 7.8 ns two of them do, and the bench's monitor
-# then reads the outputs in the time step of the asynchronous clear, before it takes effect.
-X128_STATUS_PERIODS = 7.75 7.84
-.PHONY: x128-status
-x128-status: x128-sources
-	rm -rf $(X128)/status
-	mkdir -p $(X128)/status
-	python3 scripts/activity.py harness --out $(X128)/status
-	@failed=0; for period in $(X128_STATUS_PERIODS); do \
-	    log=$(X128)/status/status_$$period.log; \
-	    $(X4_ASSERT_SIM) --top swd_tb $(subst $(X4_ASSERT),$(X128)/status,$(X4_ASSERT_MODELS)) $(X128_RTL) $(X128_SRC)/tb/swd_tb.sv \
-	        +test=status +period_ns=$$period > $$log 2>&1; \
-	    if grep -q '^BENCH PASS' $$log && ! grep -q 'assertion failed' $$log; then echo "test=status at $$period ns: pass"; \
-	    else failed=$$((failed + 1)); echo "test=status at $$period ns: FAIL"; grep -m 3 -E 'assertion failed|^ERROR' $$log; fi; \
-	done; \
-	echo "STATUS TEST: $$failed of $(words $(X128_STATUS_PERIODS)) periods failed"; test $$failed -eq 0
