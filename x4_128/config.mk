@@ -31,11 +31,11 @@ export PRE_CTS_TCL = $(SWD_X4_128_FLOW)/clock_gates.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(SWD_X4_128_FLOW)/global_route.tcl
 
 # SETUP MARGIN OF THE REPAIR
-# The repair after global routing times estimated wires at nominal capacitance, while sign-off
-# extracts the routed wires and times the slow corner with 1.12 times the nominal capacitance. At
-# the grade's period the control paths into the banks' clock gates, whose gates drive 80 to 160 fF
-# at slews near 1 ns, lose the most between the two: with the repair working to 0.3 ns, two trial
-# layouts ended at +0.271 and +0.266 ns after the repair, +0.19 ns in the flow's routed timing at
-# nominal capacitance and +0.210 and -0.019 ns at sign-off. Working to 0.5 ns, a third trial
-# ended at +0.401 ns at sign-off.
+# The repair after global routing works only on paths whose slack on its estimated wires, at
+# nominal capacitance, is below its margin, while sign-off times the routed wires with 1.12 times
+# the nominal capacitance at the slow corner. At the grade's period the control paths into the
+# banks' clock gates, whose gates drove 80 to 160 fF at slews near 1 ns, passed the repair and the
+# flow's own routed timing but missed at sign-off: -0.050 ns on a trial with no margin, -0.019 ns
+# on one with 0.3 ns (runs/x4_128_rows_ports.rst). With 0.5 ns the repair sizes them too, and the
+# layout ends at +0.401 ns at sign-off.
 export SETUP_SLACK_MARGIN = 0.5
