@@ -72,16 +72,16 @@ swd_x4_128,bench_idle_end_ns,4.69583e+06
 swd_x4_128,bench_idle_start_ns,4.67583e+06
 swd_x4_128,bench_lanes,4
 swd_x4_128,bench_tile_cycles,4168
-swd_x4_128,cell_area_um2,831139
+swd_x4_128,cell_area_um2,848339
 swd_x4_128,core_area_um2,2.52742e+06
 swd_x4_128,die_area_um2,3.00642e+06
 swd_x4_128,excepted_endpoints,4594
 swd_x4_128,exceptions,16
-swd_x4_128,hold_slack_ns,0.007886
+swd_x4_128,hold_slack_ns,0.06864
 swd_x4_128,max_delays_ns,47.8125
 swd_x4_128,period_ns,7.8125
-swd_x4_128,power_mw,35.826
-swd_x4_128,setup_slack_ns,0.272991
+swd_x4_128,power_mw,35.8823
+swd_x4_128,setup_slack_ns,0.400928
 swd_x4_128,synth_cells,37441
 swd_x4_128,timed_endpoints,32732
-swd_x4_128,wire_length_um,4.14081e+06
+swd_x4_128,wire_length_um,4.00014e+06
