@@ -1,6 +1,13 @@
 Speed grade: the open rows tried again, and the release bars
 ============================================================
 
+Later: the grade's bench took its own locked patch and its layout put rows
+across the upper macro row, which closed these rows; the make rules of the
+probes and stand-ins below (``x128-status``, ``x128-status-probe``,
+``x128-status-probe-netlist``) were removed then and the fence case moved to
+release 1.3's layout (``x4_128_rows_ports.rst``). What follows is the record
+of the runs as they were made.
+
 The speed grade ``swd_x4_128`` had six open rows after release 1.4's run: the
 sign-off placement check (a ``tool:`` row) and the locked bench's status test
 under ``bench``, ``coverage``, ``mutants`` and ``gatesim``. With the sign-off
