@@ -726,3 +726,63 @@ as release 1.3 specifies it, since it does not concern the grade.
        that needs more area is a recorded conflict, not a new outline.
      - the own floorplan check of the grade's layout (utilization 0.44 to
        0.50), and the grade's synthesized area beside release 1.3's
+
+Speed grade after its first release run
+----------------------------------------
+
+The changes that closed the grade after its first release run (the plan's
+paragraphs "Bench at 7.8125 ns" and "Rows and ports") were checked on trial
+layouts before the release run. Four findings came up, each with its fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-58
+     - The scan chains are stitched after the first global placement, and the
+       placement that sets the places moves flops by up to a millimetre. A
+       scan connection then ran 1.13 mm from the register file into bank 3's
+       read register, whose clock lags the tree for the SRAM lead, and held
+       the fast corner's hold to +0.008 ns.
+     - serious
+     - the grade stitches its chains again after the global placement that
+       sets the places, in the same order, each from the flop nearest its
+       scan_in pin to the one nearest its scan_out pin.
+     - sign-off hold at both corners; the own scan-chain and shift checks
+   * - DR-59
+     - Cells put at the pins after the global placement are moved again by
+       the detailed placements after the clock tree and after global routing,
+       which make room for clock buffers and larger cells: 27 pins ended over
+       60 um from their cell on a trial, up to 218 um.
+     - serious
+     - the cells at the pins are fixed and marked do-not-touch after the
+       first detailed placement, so repair buffers the wires behind them.
+     - ``make x128-port-cells`` (limit 60 um) on the final layout, with its
+       case on release 1.3's layout
+   * - DR-60
+     - The repair after global routing passes every path above its margin on
+       estimated wires at nominal capacitance, where sign-off times the routed
+       wires with 1.12 times the capacitance at the slow corner. Control paths
+       into the banks' clock gates, whose gates drove 80 to 160 fF at slews
+       near 1 ns, passed the flow and missed at sign-off (-0.050 ns with no
+       margin, -0.019 ns with 0.3 ns).
+     - serious
+     - the grade's repair works to a setup margin of 0.5 ns
+       (``SETUP_SLACK_MARGIN``).
+     - sign-off setup at the slow corner
+   * - DR-61
+     - Rows across the upper macro row invite cells into the gaps: the
+       global and detailed placements, the taps and end caps and the fillers
+       all fill rows, and rails on them would need straps whose vias block
+       the gaps' vertical tracks.
+     - minor
+     - the segments are made after the taps, end caps and grid, outside the
+       halos, and a hard placement blockage covers each gap.
+     - sign-off grid, DRC and routing; the final DEF has no component in
+       the band of the upper macro row (counted in the record)
+

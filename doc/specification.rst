@@ -1121,8 +1121,9 @@ Speed grade swd_x4_128
 The speed grade ``swd_x4_128`` is the four-lane part of release 1.3 closed at
 128 MHz (7.8125 ns), four times the receive sample clock of a 32 MHz probe.
 Its function, registers, result words and ``ID`` (0x5357_0004) are those of
-release 1.3, so the released bench of the four-lane part runs on it
-unchanged. It keeps release 1.3's die (1,986.72 x 1,513.26 um), macro
+release 1.3, so the released bench of the four-lane part runs on it, with
+one locked patch of the grade's own for its clock (below, "Bench at
+7.8125 ns"). It keeps release 1.3's die (1,986.72 x 1,513.26 um), macro
 placement and pin positions, so its LEF has the footprint and pins of 1.3's
 and the grade takes the same place on the chip. Placement, cell sizes, the
 clock tree and routing are its own.
@@ -1436,11 +1437,11 @@ channel crossings runs on every layout of the grade.
 Grade as built
 ~~~~~~~~~~~~~~
 
-The grade closed without an RTL change, so it has no patch of its own, its
-RTL is release 1.3's and its fit, tile and latency figures are release 1.3's
-(the fit alone 14,567 cycles at 16 points and 21,519 at 24, the tile 4,168
-cycles, ``LATENCY`` 10). Its layout differs from release 1.3's in four
-ways:
+The grade closed without an RTL change, so it has no RTL patch of its own,
+its RTL is release 1.3's and its fit, tile and latency figures are release
+1.3's (the fit alone 14,567 cycles at 16 points and 21,519 at 24, the tile
+4,168 cycles, ``LATENCY`` 10). Its layout differs from release 1.3's in
+these ways:
 
 - Every unit whose nets can cross the channel has a region: the engine below
   the select band, the sequencer, the network's control, the results unit and
@@ -1456,8 +1457,43 @@ ways:
 - The layout's constraints hold ``test_mode`` at 0, since it selects nothing
   but the reset synchronizers' bypass, which sign-off times in shift mode
   alone.
+- A row stands at every row height across the upper macro row, as segments
+  in the five gaps beside and between the macros, outside the halos. The
+  segments are made after the taps, end caps and grid, and a hard placement
+  blockage covers each gap, so no cell, tap or rail is on them and the gaps
+  still carry only wires. The sign-off placement check reads its row table by
+  height, and with rows at every height it reads the regions of the north
+  region correctly.
+- The first buffer of every input and the last driver of every output stand
+  beside the pin (within 60 um; 46.5 um at most on the grade's layout), so
+  that the timing models' lumped pin capacitance matches the layout and the
+  long wires are driven inside the block. ``test_mode``, whose net reached
+  three clock muxes directly, has a buffer of its own at its pin.
+- The scan chains are stitched again after the placement that sets the
+  places, in release 1.3's order, and each starts at the flop nearest its
+  ``scan_in`` pin and ends at the one nearest its ``scan_out`` pin. The
+  register-port chain's nearest ``clk_reg`` flops stand about 620 um from
+  the scan pins, and the buffers at the pins drive those wires.
+- The repair after global routing works to a setup margin of 0.5 ns, which
+  covers what its estimated wires at nominal capacitance miss of the routed
+  slow corner on the control paths into the banks' clock gates.
 
 The record of the grade's floorplan gives where each unit stands and why,
-and the layouts tried. Measured on the grade's layout, the standard cells
-take 30.70 mW at full load and 2.22 mW idle (7.2%), less than the estimate
-above, and the static drop is 0.11% on ``VDD`` and 0.08% on ``VSS``.
+and the layouts tried; the record of the rows and port cells gives the runs
+that set the last four items. Measured on the grade's layout, the standard
+cells take 30.78 mW at full load and 2.23 mW idle (7.3%), less than the
+estimate above.
+
+Bench at 7.8125 ns
+~~~~~~~~~~~~~~~~~~
+
+The simulator runs the grade's clock at 7,812 ps, its half periods rounded
+to 1 ps, while the four-lane bench's status test rounds the period to
+7,813 ps and so finds a common period with ``clk_reg`` of 156.26 us instead
+of 39.06 us, over its 100 us bound; its status watchdog is also too short
+for the longer repeats. The grade's bench is therefore the four-lane bench
+with one locked patch of its own (``x4_128/tb.patch``), applied after the
+four-lane part's patches: the common-period search takes each period as the
+simulator runs it (twice the half period rounded to 1 ps), and the status
+test's watchdog is 40,000 us. No check is removed or eased, and the
+four-lane part's bench is unchanged.

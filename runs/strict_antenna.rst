@@ -39,7 +39,11 @@ the working build, whose GDS has the same hash):
    * - level
      - GDS (sha256, first 16)
      - result
-   * - ``swd_x4_128``, release 1.4
+   * - ``swd_x4_128``, release 1.4's final layout (working build of 2b20ba5,
+       the release run's GDS)
+     - 34f60d44fe5fca13
+     - ``STRICT ANTENNA PASS: 0 markers in 31 rule categories`` (25 min)
+   * - ``swd_x4_128``, release 1.4's first layout
      - e7a9f9457a9739f1
      - ``STRICT ANTENNA PASS: 0 markers in 31 rule categories``
    * - ``swd_x4``, release 1.3
