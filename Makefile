@@ -91,7 +91,7 @@ $(BUILD)/early.passed: $(BUILD)/early.sha
 check-floorplan: $(PLACE)/swd.def
 	python3 flow/check_floorplan.py --def $(PLACE)/swd.def --config $(FLOOR_CONFIG) --package $(FLOOR_PACKAGE)
 
-picture: runs/swd_placed.png runs/swd_layout.png runs/swd_spares.png runs/swd_rev2_eco.png runs/swd_x4_layout.png runs/swd_x4_128_layout.png
+picture: runs/swd_placed.png runs/swd_layout.png runs/swd_spares.png runs/swd_rev2_layout.png runs/swd_x4_layout.png runs/swd_x4_128_layout.png
 
 runs/swd_placed.png: $(PLACE)/swd.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACE)/swd.def PICTURE_PNG=$@ \
@@ -114,12 +114,11 @@ runs/swd_x4_layout.png: build/swd_x4/final/swd.def flow/picture.tcl
 	    openroad -no_splash -exit flow/picture.tcl > build/swd_x4/picture_layout.log 2>&1 \
 	    || { tail -20 build/swd_x4/picture_layout.log; exit 1; }
 
-# The revision 2 ECO: the spare gates that it uses and the wires of the nets that it changed.
-runs/swd_rev2_eco.png: build/swd_rev2/final/swd.def build/swd_rev2/final/swd.gds build/swd_rev2/final/eco_mapping.rpt scripts/picture_eco.py
-	klayout -zz -r scripts/picture_eco.py -rd gds=build/swd_rev2/final/swd.gds -rd def=build/swd_rev2/final/swd.def \
-	    -rd report=build/swd_rev2/final/eco_mapping.rpt -rd png=$@ > $(BUILD)/picture_eco.log 2>&1 \
-	    || { tail -5 $(BUILD)/picture_eco.log; exit 1; }
-	tail -1 $(BUILD)/picture_eco.log
+# The two-lane part's final layout, revision 2 with the tracker port mended.
+runs/swd_rev2_layout.png: build/swd_rev2/final/swd.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=build/swd_rev2/final/swd.def PICTURE_PNG=$@ \
+	    openroad -no_splash -exit flow/picture.tcl > build/swd_rev2/picture_layout.log 2>&1 \
+	    || { tail -20 build/swd_rev2/picture_layout.log; exit 1; }
 
 # The gcells that the flow's last global route left over the adjusted capacity, marked on the final
 # layout around the area given (x0,y0,x1,y1 in um).
@@ -131,18 +130,18 @@ runs/global_route_map.png: $(FINAL)/swd.def $(FINAL)/swd.gds flow/picture_spares
 	    || { tail -5 $(BUILD)/picture_map.log; exit 1; }
 
 # SIGN-OFF
-# The four levels are built, the base, its revision 2 ECO, the four-lane derivative and its speed
-# grade, and signed off side by side. The runs log to files and only their last lines are
+# The four levels are built, the base, the two-lane part's revision 2, the four-lane derivative and
+# its speed grade, and signed off side by side. The runs log to files and only their last lines are
 # printed. The project's own checks of each layout follow, then the benches of the derivative and
 # the grade with the design's assertions, the checks of their channel crossings, and the grade's
 # outline and placement checks, and all must pass.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_LEVELS = swd swd_rev2 swd_x4 swd_x4_128
-OWN_CHECK_TARGETS = swd:own-checks swd_rev2:own-checks-eco swd_x4:own-checks-x4 swd_x4_128:own-checks-x128
+OWN_CHECK_TARGETS = swd:own-checks swd_rev2:own-checks-rev2 swd_x4:own-checks-x4 swd_x4_128:own-checks-x128
 LAYOUT_CHECK_TARGETS = x4-assertions x4-units x128-assertions x128-units x128-units-final x128-outline x128-placement \
     x128-port-cells x128-port-cells-case
 
-signoff: $(FINAL)/swd.gds eco x4-layout x128-layout
+signoff: $(FINAL)/swd.gds rev2-layout x4-layout x128-layout
 	mkdir -p build/signoff
 	@pids=""; for level in $(SIGNOFF_LEVELS); do \
 	    signoff run -j $(SIGNOFF_JOBS) signoff/$$level.toml > build/signoff/$$level.log 2>&1 & pids="$$pids $$!"; \
@@ -200,13 +199,11 @@ test-function:
 
 test-ci: ci
 
-# The revision 2 ECO's patched RTL and bench, and its constraints against its synthesized netlist
-# (CI does not build the ECO's layout).
-test-rev2: eco-sources
-	signoff run -j $(NUM_CORES) signoff/swd_rev2.toml --only lock,design,bench --out $(BUILD)/signoff_rev2_bench
-	$(MAKE) --no-print-directory eco-synth
-	signoff run -j $(NUM_CORES) signoff/swd_rev2.toml --early build/swd_rev2/synth/swd.v --out build/swd_rev2/signoff_early \
-	    > build/swd_rev2/early.log 2>&1; status=$$?; tail -3 build/swd_rev2/early.log; test $$status -eq 0
+# The two-lane part's patched RTL and bench, and its flow through placement with the equivalence
+# proof, the early sign-off and the floorplan check.
+test-rev2: rev2-sources
+	signoff run -j $(NUM_CORES) signoff/swd_rev2.toml --only lock,design,bench --out $(ECO)/signoff_bench
+	$(MAKE) --no-print-directory rev2-ci
 
 # The four-lane derivative's bench, its bench again with the design's assertions, and its flow
 # through placement with the equivalence proof, the early sign-off, the floorplan check and the

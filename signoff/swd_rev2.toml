@@ -7,24 +7,6 @@ synth = "build/swd_rev2/synth/swd.v"
 def = "build/swd_rev2/final/swd.def"
 gds = "build/swd_rev2/final/swd.gds"
 
-# FROZEN BASE
-# The ECO changes metal alone: every cell of the base stays in its place with its master, fill
-# included, and only the wires of the nets whose pins it changes are drawn again.
-[frozen]
-start = "build/swd/final/swd.def"
-keep = ["base_layers", "placement", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-# Only these nets may differ on the layers above: the new ones between the spare gates, the spare
-# clusters' tie nets, the nets that gained or lost a pin of a used spare, and the two revision nets.
-except = [
-  "eco_*",
-  "spare_2_8_high", "spare_2_8_low_*", "spare_4_2_high", "spare_4_2_low_1",
-  "_1215_", "_0496_", "net5753", "u_results/output_fit", "u_results/skid_fit", "u_results/skid_valid",
-  "u_regs/_0254_", "u_regs/u_status.destination_data*131*",
-  "u_regs/_0618_", "u_regs/_0622_",
-]
-reason = "metal-only ECO of revision 2 on the routed base: spare gates rewired, revision bits moved on their tie pairs"
-
 # MODES
 [[mode]]
 name = "func"
@@ -132,26 +114,3 @@ output_ns = [0.0, 4.3]
 name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 10
-
-# ECO GOALS
-# No cell is added, removed, moved or resized, and no net is rerouted beyond the 23 whose pins the
-# ECO changes (the derivation is in the revision 2 record).
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 23
