@@ -33,7 +33,7 @@ OWN_TYPICAL_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V
 OWN_SIM = $(POPPY) sim --threads 1 --build-threads $(OWN_THREADS) -nospecify --timescale 1ns/1ps
 OWN_OPENROAD = $(OPENROAD) -no_splash -threads $(OWN_THREADS) -exit
 
-.PHONY: own-checks own-checks-eco own-checks-x4 own-checks-x128 own-revision own-layout own-clocks own-scan own-xcheck own-power own-start
+.PHONY: own-checks own-checks-rev2 own-checks-x4 own-checks-x128 own-revision own-layout own-clocks own-scan own-xcheck own-power own-start
 
 # Every check runs, and the last line counts the failures.
 OWN_STEPS = layout clocks scan xcheck power start
@@ -44,19 +44,16 @@ own-checks:
 	done; \
 	echo "OWN CHECKS: $$failed of $(words $(OWN_STEPS)) failed"; test $$failed -eq 0
 
-# OWN CHECKS OF THE ECO
-# The same checks on the revision 2 layout, with the patched RTL and bench. The ECO moves no cell,
-# so the utilization window is the base's placed design. Its folder is OWN when given on the
-# command line, else OWN_ECO. The four-state run takes the ECO layout's own netlist, since no
-# synthesis made it.
-OWN_ECO ?= $(if $(filter command line,$(origin OWN)),$(OWN),build/own_rev2)
+# OWN CHECKS OF THE TWO-LANE PART, REVISION 2
+# The same checks on the revision 2 layout, with its patched RTL and bench. Its folder is OWN when
+# given on the command line, else OWN_REV2.
+OWN_REV2 ?= $(if $(filter command line,$(origin OWN)),$(OWN),build/own_rev2)
 
-own-checks-eco:
-	@for input in $(ECO_FINAL)/swd.def $(ECO)/synth/swd.v $(ECO_SRC)/tb/swd_tb.sv $(ECO_SRC)/rtl/swd_pkg.sv; do \
-	    test -f $$input || { echo "OWN CHECKS FAIL: no $$input, the ECO is not built (make eco)"; exit 1; }; \
+own-checks-rev2:
+	@for input in $(ECO_FINAL)/swd.def $(ECO)/place/swd.def $(ECO)/synth/swd.v $(ECO_SRC)/tb/swd_tb.sv $(ECO_SRC)/rtl/swd_pkg.sv; do \
+	    test -f $$input || { echo "OWN CHECKS FAIL: no $$input, revision 2 is not built (make rev2-layout)"; exit 1; }; \
 	done
-	$(MAKE) --no-print-directory own-checks OWN=$(OWN_ECO) OWN_DEF=$(ECO_FINAL)/swd.def OWN_PLACED_DEF=$(PLACE)/swd.def \
-	    OWN_SYNTH_NETLIST=$(OWN_ECO)/layout/swd.v RTL="$(ECO_RTL)" OWN_TB=$(ECO_SRC)/tb
+	$(MAKE) --no-print-directory own-checks BUILD=$(ECO) OWN=$(OWN_REV2) RTL="$(ECO_RTL)" OWN_TB=$(ECO_SRC)/tb
 
 # OWN CHECKS OF THE FOUR-LANE DERIVATIVE
 # The same checks on the derivative's layout, with its patched RTL and bench and its merged flow
@@ -81,7 +78,7 @@ own-checks-x128:
 	    test -f $$input || { echo "OWN CHECKS FAIL: no $$input, the grade is not built (make x128-layout)"; exit 1; }; \
 	done
 	$(MAKE) --no-print-directory own-checks BUILD=$(X128) OWN=$(OWN_X128) RTL="$(X128_RTL)" OWN_TB=$(X128_SRC)/tb \
-	    FLOW_CONFIG=x4_128/config.mk OWN_CONFIG=$(X128)/flow_config.mk OWN_SPARE_FLOPS=66 \
+	    FLOW_CONFIG=x4_128/tracker.mk OWN_CONFIG=$(X128)/flow_config.mk OWN_SPARE_FLOPS=66 \
 	    FUNC_SDC=$(X128_SDC) OWN_PERIOD=$(X128_PERIOD) OWN_STEPS="$(OWN_STEPS) revision"
 
 # FREE METAL2 AT THE REVISION PAIRS

@@ -1,10 +1,11 @@
 # FOUR-LANE DERIVATIVE swd_x4
-# The derivative's sources are the frozen RTL and bench with the revision 2 patches and the
-# derivative's own applied to a copy. Its synthesis, layout and checks are the block's rules,
+# The derivative's sources are the frozen RTL and bench with the revision 2 patches, the
+# derivative's own and the tracker port's applied to a copy. Its synthesis, layout and checks are the block's rules,
 # made in a build folder of its own with the derivative's flow settings and sign-off level.
 X4 = build/swd_x4
 X4_SRC = $(X4)/src
-X4_PATCHES = eco/rtl.patch eco/tb.patch x4/rtl.patch x4/tb.patch
+X4_RELEASE_PATCHES = eco/rtl.patch eco/tb.patch x4/rtl.patch x4/tb.patch
+X4_PATCHES = $(X4_RELEASE_PATCHES) $(TRACKER_PATCHES)
 X4_RTL = $(addprefix $(X4_SRC)/,$(RTL))
 X4_SCRIPTS = flow/config.mk $(sort $(wildcard x4/*.tcl))
 X4_MAKE = $(MAKE) --no-print-directory BUILD=$(X4) RTL="$(X4_RTL)" FLOW_CONFIG=x4/config.mk GDS_WITHOUT_DATES=1 \

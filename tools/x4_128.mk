@@ -1,18 +1,18 @@
 # SPEED GRADE swd_x4_128
 # The four-lane part at 7.8125 ns. Its sources are the four-lane part's (the same patches on a
 # copy of the frozen RTL and bench), with the grade's own bench patch after them (the common
-# period as the simulator runs the clocks, and the status test's longer watchdog) and its own RTL
-# patch where it has one.
+# period as the simulator runs the clocks, and the status test's longer watchdog), its own RTL
+# patch where it has one, and the tracker port's patches last.
 # Its synthesis, layout and checks are the block's rules, made in a build folder of its own with
 # the grade's flow settings, functional constraints and sign-off level.
 X128 ?= build/swd_x4_128
 X128_SRC = $(X128)/src
 X128_PERIOD = 7.8125
 X128_SDC = x4_128/swd_func.sdc
-X128_PATCHES = $(X4_PATCHES) x4_128/tb.patch $(wildcard x4_128/rtl.patch)
+X128_PATCHES = $(X4_RELEASE_PATCHES) x4_128/tb.patch $(wildcard x4_128/rtl.patch) $(TRACKER_PATCHES)
 X128_RTL = $(addprefix $(X128_SRC)/,$(RTL))
-X128_SCRIPTS = flow/config.mk x4/config.mk $(sort $(wildcard x4/*.tcl x4_128/*.tcl))
-X128_MAKE = $(MAKE) --no-print-directory BUILD=$(X128) RTL="$(X128_RTL)" FLOW_CONFIG=x4_128/config.mk GDS_WITHOUT_DATES=1 \
+X128_SCRIPTS = flow/config.mk x4/config.mk x4_128/config.mk $(sort $(wildcard x4/*.tcl x4_128/*.tcl))
+X128_MAKE = $(MAKE) --no-print-directory BUILD=$(X128) RTL="$(X128_RTL)" FLOW_CONFIG=x4_128/tracker.mk GDS_WITHOUT_DATES=1 \
     FLOW_SCRIPTS="$(X128_SCRIPTS)" SIGNOFF_CONFIG=signoff/swd_x4_128.toml FUNC_SDC=$(X128_SDC) LAYOUT_SDC=$(X128)/synth/swd_layout.sdc \
     FLOOR_CONFIG=$(X128)/flow_config.mk FLOOR_PACKAGE=$(X128_SRC)/rtl/swd_pkg.sv
 
@@ -28,12 +28,12 @@ $(X128_SRC)/design.json: $(X128)/sources.sha
 	mkdir -p $(X128_SRC)
 	cp -r rtl tb design.json $(X128_SRC)/
 	for patch in $(X128_PATCHES); do patch -p1 -s -d $(X128_SRC) < $$patch || exit 1; done
-	python3 scripts/eco_sources.py $(X128_SRC)/design.json $(X128_SRC) x4_128/config.mk $(X128_SDC) $(X128_PERIOD)
+	python3 scripts/eco_sources.py $(X128_SRC)/design.json $(X128_SRC) x4_128/tracker.mk $(X128_SDC) $(X128_PERIOD)
 
 # The floorplan check reads one file of settings: the block's, the four-lane part's, the grade's.
-$(X128)/flow_config.mk: flow/config.mk x4/config.mk x4_128/config.mk
+$(X128)/flow_config.mk: flow/config.mk x4/config.mk x4_128/config.mk x4_128/tracker.mk
 	mkdir -p $(@D)
-	cat flow/config.mk x4/config.mk x4_128/config.mk > $@
+	cat flow/config.mk x4/config.mk x4_128/config.mk x4_128/tracker.mk > $@
 
 x128-synth: x128-sources
 	$(X128_MAKE) synth
