@@ -225,8 +225,8 @@ Tracker input
 -------------
 
 A beat moves when ``trk_valid`` and ``trk_ready`` are both high at a rising edge
-of ``clk_core``. ``trk_ready`` comes from a flop. A tile is 1,024 beats in frame
-order: beat ``16 t + p`` carries frame t, lateral positions 2p (bits 15:0) and
+of ``clk_core``. ``trk_ready`` comes from a flop. ``trk_valid`` may fall before
+its beat is taken. A tile is 1,024 beats in frame order: beat ``16 t + p`` carries frame t, lateral positions 2p (bits 15:0) and
 2p+1 (bits 31:16). Samples are 16-bit two's complement.
 
 ``trk_tile_start`` marks beat 0 of a tile, and ``trk_push_last`` is read on that
@@ -242,12 +242,17 @@ framing error. A dropped tile takes no tile number and does not end its push,
 even if it was marked last. The push keeps the configuration taken at its
 first accepted beat.
 
-``trk_ready`` is low during reset, until the core holds a configuration, and
-while the six passes of a tile run. While a spectrum waits for or is in its
-search, the next tile loads into the other set; ``trk_ready`` then falls once
-that tile is loaded, until the search has released the set that its first
-pass writes. Once ``bist_en`` is
-seen, no tile opens outside a tile until BIST has ended. A tile start inside a
+``trk_ready`` stays high from a tile's first beat until its last beat is taken.
+It is low:
+
+- during reset, and until the core holds a configuration;
+- while the six passes of a tile run;
+- once a next tile is loaded into the other set while a spectrum waits for or
+  is in its search, until the search has released the set that the next
+  tile's first pass writes;
+- outside a tile, from the edge that samples ``bist_en`` until BIST has ended.
+
+Beats offered while the port is low wait, a stray beat too. A tile start inside a
 loading tile is still taken: it drops the partial tile (one framing error) and
 opens a new tile in the same push, with the number and the configuration of the
 dropped one, which is taken to its end and sends its record before entry. A
@@ -460,8 +465,11 @@ after ``A_BIST_EN`` did. Accesses are taken in cycles in which ``bist_active``
 is high at the port and ``bist_men`` is set; others are ignored. The first
 cycle after the edge at which ``bist_active`` rises can carry an access. An
 access reaches bank ``bist_bank``. Read data of an access sampled at edge n is
-on ``bist_dout`` after edge n+4 and holds until the next read. A read and a
-write of one address in consecutive cycles are taken in order.
+on ``bist_dout`` after edge n+4 and holds until the next BIST read, across an
+exit too; a core reset clears it to 0. An access with both enables writes the
+word and returns it as written, with the masked bits from the memory (the
+macro's write-through). A read and a write of one address in consecutive cycles
+are taken in order.
 
 After a core reset ``bist_en`` is not taken until the reset has passed the
 core's reset synchronizer, so entry from reset takes two cycles more than

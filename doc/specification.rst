@@ -454,7 +454,10 @@ sequencer, FFT, peak search, sums and a running fit. The tile in flight, its
 push and any fit in progress are lost and produce no record. ``trk_ready`` and
 ``res_valid`` are low from the reset's assertion until the core has received a
 complete configuration from the register file. The register file keeps its
-values and sends them again on the core's request.
+values and sends them again on the core's request. A word loaded for a transfer
+before the reset is sent first, and later writes follow, so ``trk_ready`` can
+rise on an older configuration; ``cfg_pending`` reads 1 until the last write
+has landed.
 
 A reset of ``clk_reg`` alone (``rst_reg_n``) returns every register to its
 reset value and ends any register transfer. ``reg_ack`` stays low until the
@@ -471,7 +474,12 @@ need no minimum of their own, because they wait on held levels.
 
 After ``rst_reg_n`` the status registers read their reset values until the
 first snapshot after the link has come back (under a microsecond), although
-the core kept counting. A rejected write does not set ``cfg_pending``.
+the core kept counting. The first word can be a snapshot taken before the
+reset, so the 500 ns rule holds again from 1 us after the release. The link
+comes back two ``clk_reg`` cycles after the release, the transfer that carries
+the older word ends about 350 ns later, and the next transfer commits a
+current word within the 450 ns derived below, about 800 ns in all. A rejected
+write does not set ``cfg_pending``.
 
 A status change is committed on the register side at most about 450 ns after
 it happened in the core. In the worst case the change comes one core cycle
@@ -770,8 +778,10 @@ its neighbour. The change is meant to touch only the net's Metal1 and Metal2
 wires and its Via1 over the pair, but the layout reserves no track for it: in
 the routed base a Metal2 wire of another net runs between the two output pins
 of both pairs that revision 2 moves, so their nets were rerouted on Metal2 and
-Metal3 over the pair (Via1 and Via2). The field read 0x1 in release 1.1 and
-reads 0x2 in release 1.2.
+Metal3 over the pair (Via1 and Via2). The field reads 0x1 on release 1.1's
+layout and 0x2 on revision 2's. Release 1.2 set it in metal on 1.1's routed
+layout; the two-lane part that is handed off now is a new layout of revision
+2's RTL, which ties the pairs to 0x2 from the start.
 
 Four-lane derivative swd_x4
 ---------------------------
@@ -1497,3 +1507,54 @@ four-lane part's patches: the common-period search takes each period as the
 simulator runs it (twice the half period rounded to 1 ps), and the status
 test's watchdog is 40,000 us. No check is removed or eased, and the
 four-lane part's bench is unchanged.
+
+Tracker port fix
+----------------
+
+The loader decides the next ``trk_ready`` from the beat that moves at the same
+edge. A tile start that moves keeps the port open, and inside a tile the port
+closes only at the edge at which the last beat moves, so ``trk_ready`` stays
+high from a tile's first beat until its last beat is taken and ``trk_valid``
+may fall before its beat is taken. The loader's busy term, which
+``STATUS.core_busy`` takes, counts a tile that is open or opens from the port
+register, and not a stray beat that waits there to be dropped.
+
+The fix is one patch of ``swd_loader`` (``eco/tracker_rtl.patch``), which the
+make rules apply to a copy after each level's own patches, and its bench patch
+(``eco/tracker_tb.patch``) adds four cases to the stalls run. The frozen RTL
+and the locked patches are unchanged. Every level that is handed off carries
+the fix, each as a new layout of its patched RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - patches on the frozen RTL
+     - layout
+     - ``ID``
+   * - ``swd_rev2``, two lanes
+     - release 1.2's, the fix
+     - the block's scripts and settings (``flow/``), in place of release 1.2's
+       metal-only ECO
+     - 0x5357_0201
+   * - ``swd_x4``, four lanes
+     - release 1.2's, ``x4/rtl.patch``, the fix
+     - the derivative's settings (``x4/``)
+     - 0x5357_0004
+   * - ``swd_x4_128``, four lanes at 128 MHz
+     - as ``swd_x4``
+     - the grade's settings with ``x4_128/tracker.mk``
+     - 0x5357_0004
+
+``ID`` is that of the level before the fix, because its revision field counts
+metal-only revisions and each fixed level is a new layout of the same variant.
+Release 1.1's layout (``swd``) is still built and signed off as released,
+without the fix, and is not handed off. The grade's settings take their own
+hook after the global placement (``x4_128/tracker_global_place.tcl``), with
+two changes to release 1.4's steps. An input whose net loads more than one
+cell gets its buffer first, so that the cells at the pins are placed as
+before. The scan order finds a chain's output end without taking a buffer
+that also drives functional loads (``x4_128/scan_restitch.tcl``): on the
+fixed netlist one such buffer, on a bit of the frame error counter, also fed
+``scan_out[4]``, and release 1.4's script moved its input to the new chain
+end, which the equivalence proof of the placed netlist refused.
