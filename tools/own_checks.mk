@@ -66,7 +66,7 @@ own-checks-x4:
 	    test -f $$input || { echo "OWN CHECKS FAIL: no $$input, the derivative is not built (make x4-layout)"; exit 1; }; \
 	done
 	$(MAKE) --no-print-directory own-checks BUILD=$(X4) OWN=$(OWN_X4) RTL="$(X4_RTL)" OWN_TB=$(X4_SRC)/tb \
-	    FLOW_CONFIG=x4/config.mk OWN_CONFIG=$(X4)/flow_config.mk OWN_SPARE_FLOPS=66 OWN_STEPS="$(OWN_STEPS) revision"
+	    FLOW_CONFIG=x4/tracker.mk OWN_CONFIG=$(X4)/flow_config.mk OWN_SPARE_FLOPS=66 OWN_STEPS="$(OWN_STEPS) revision"
 
 # OWN CHECKS OF THE SPEED GRADE
 # The four-lane part's checks on the grade's layout, with its constraints and clock period. Its

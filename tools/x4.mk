@@ -7,9 +7,11 @@ X4_SRC = $(X4)/src
 X4_RELEASE_PATCHES = eco/rtl.patch eco/tb.patch x4/rtl.patch x4/tb.patch
 X4_PATCHES = $(X4_RELEASE_PATCHES) $(TRACKER_PATCHES)
 X4_RTL = $(addprefix $(X4_SRC)/,$(RTL))
-X4_SCRIPTS = flow/config.mk $(sort $(wildcard x4/*.tcl))
-X4_MAKE = $(MAKE) --no-print-directory BUILD=$(X4) RTL="$(X4_RTL)" FLOW_CONFIG=x4/config.mk GDS_WITHOUT_DATES=1 \
-    FLOW_SCRIPTS="$(X4_SCRIPTS)" SIGNOFF_CONFIG=signoff/swd_x4.toml \
+# The fixed part lays out with the grade's settings (x4/tracker.mk) and the layout constraints that
+# hold test_mode, as the grade does.
+X4_SCRIPTS = flow/config.mk x4/config.mk x4_128/config.mk x4_128/tracker.mk $(sort $(wildcard x4/*.tcl x4_128/*.tcl))
+X4_MAKE = $(MAKE) --no-print-directory BUILD=$(X4) RTL="$(X4_RTL)" FLOW_CONFIG=x4/tracker.mk GDS_WITHOUT_DATES=1 \
+    FLOW_SCRIPTS="$(X4_SCRIPTS)" SIGNOFF_CONFIG=signoff/swd_x4.toml LAYOUT_SDC=$(X4)/synth/swd_layout.sdc \
     FLOOR_CONFIG=$(X4)/flow_config.mk FLOOR_PACKAGE=$(X4_SRC)/rtl/swd_pkg.sv
 
 .PHONY: x4-sources x4-synth x4-place x4-layout x4-equivalence x4-early x4-check-floorplan x4-ci
@@ -24,12 +26,13 @@ $(X4_SRC)/design.json: $(X4)/sources.sha
 	mkdir -p $(X4_SRC)
 	cp -r rtl tb design.json $(X4_SRC)/
 	for patch in $(X4_PATCHES); do patch -p1 -s -d $(X4_SRC) < $$patch || exit 1; done
-	python3 scripts/eco_sources.py $(X4_SRC)/design.json $(X4_SRC) x4/config.mk
+	python3 scripts/eco_sources.py $(X4_SRC)/design.json $(X4_SRC) x4/tracker.mk
 
-# The floorplan check reads one file of settings: the block's, then the derivative's over them.
-$(X4)/flow_config.mk: flow/config.mk x4/config.mk
+# The floorplan check reads one file of settings: the block's, then the derivative's and the
+# grade's over them.
+$(X4)/flow_config.mk: flow/config.mk x4/config.mk x4_128/config.mk x4_128/tracker.mk x4/tracker.mk
 	mkdir -p $(@D)
-	cat flow/config.mk x4/config.mk > $@
+	cat flow/config.mk x4/config.mk x4_128/config.mk x4_128/tracker.mk x4/tracker.mk > $@
 
 x4-synth: x4-sources
 	$(X4_MAKE) synth

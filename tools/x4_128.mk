@@ -111,8 +111,8 @@ x128-fence-reproduction:
 # CELLS AT THE PINS
 # The first cell behind every input pin and the driver of every output stand within 60 um of the
 # pin on the grade's final layout (x4_128/port_cells.tcl puts them there). The case runs the same
-# check on release 1.3's layout, whose port buffers stand where the placer put them, and passes
-# only if the check fails there.
+# check on the two-lane part's layout, whose port buffers stand where the placer put them, and
+# passes only if the check fails there.
 X128_PORT_LIMIT = 60
 PORT_CELL_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
     $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
@@ -121,11 +121,11 @@ x128-port-cells:
 	python3 scripts/port_cells.py --def $(X128)/final/swd.def --lef $(PORT_CELL_LEFS) --limit $(X128_PORT_LIMIT)
 
 x128-port-cells-case:
-	@python3 scripts/port_cells.py --def $(X4)/final/swd.def --lef $(PORT_CELL_LEFS) --limit $(X128_PORT_LIMIT) --show 3 \
+	@python3 scripts/port_cells.py --def $(ECO_FINAL)/swd.def --lef $(PORT_CELL_LEFS) --limit $(X128_PORT_LIMIT) --show 3 \
 	    > $(X128)/port_cells_case.log 2>&1; status=$$?; cat $(X128)/port_cells_case.log; \
 	    if [ $$status -eq 1 ] && grep -qE '^PORT CELLS FAIL: [1-9][0-9]* of [0-9]+ pins have a cell farther' $(X128)/port_cells_case.log; \
-	    then echo "PORT CELLS CASE PASS: the check fails on release 1.3's layout, on pins that stand too far"; \
-	    else echo "PORT CELLS CASE FAIL: the check did not fail on release 1.3's layout for far pins (status $$status)"; exit 1; fi
+	    then echo "PORT CELLS CASE PASS: the check fails on the two-lane part's layout, on pins that stand too far"; \
+	    else echo "PORT CELLS CASE FAIL: the check did not fail on the two-lane part's layout for far pins (status $$status)"; exit 1; fi
 
 # The short case behind the grade's bench patch: the core period as the simulator runs it at the
 # sign-off's resolution against the one that the four-lane bench's common-period search computes,
