@@ -72,7 +72,7 @@ def read_ports(path):
 def compare(args):
     failed = 0
     table = []
-    known = [row for path in args.known for row in read_known(path)]
+    known = read_known(args.known) if args.known else []
     for corner in args.corners:
         try:
             flat = read_ports(os.path.join(args.work, f"flat_{corner}.tsv"))
@@ -132,8 +132,7 @@ def main():
     check.add_argument("--work", required=True, help="folder of flat_CORNER.tsv and model_CORNER.tsv")
     check.add_argument("--corners", nargs="+", default=["slow", "fast"])
     check.add_argument("--tolerance", type=float, default=0.010)
-    check.add_argument("--known", nargs="*", default=[],
-                       help="differences that the model cannot avoid, with their bounds; the first file's rows match first")
+    check.add_argument("--known", help="differences that the model cannot avoid, with their bounds")
     args = parser.parse_args()
     try:
         if args.command == "wrapper":
