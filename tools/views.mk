@@ -8,13 +8,13 @@ VIEWS_DIR ?= $(VIEWS_BUILD)/views
 VIEWS_WORK = $(VIEWS_DIR)/work
 VIEWS_THREADS ?= 3
 VIEWS_SIGNOFF ?= build/signoff/$(notdir $(VIEWS_BUILD))
-# The four-lane derivative's views (VIEWS_BUILD=build/swd_x4) take its own lists of known model
-# differences, the fixed layout's tracker inputs first, and its count of spare flops.
+# The four-lane derivative's views (VIEWS_BUILD=build/swd_x4) take its own list of known model
+# differences and its count of spare flops.
 # The speed grade's (VIEWS_BUILD=build/swd_x4_128) take its own list and its constraints at
 # 7.8125 ns.
 VIEWS_X4 = $(filter %swd_x4,$(VIEWS_BUILD))
 VIEWS_X128 = $(filter %swd_x4_128,$(VIEWS_BUILD))
-VIEWS_KNOWN ?= $(if $(VIEWS_X128),x4_128/model_differences.tsv,$(if $(VIEWS_X4),x4/model_differences_tracker.tsv x4/model_differences.tsv,scripts/model_differences.tsv))
+VIEWS_KNOWN ?= $(if $(VIEWS_X128),x4_128/model_differences.tsv,$(if $(VIEWS_X4),x4/model_differences.tsv,scripts/model_differences.tsv))
 VIEWS_SPARE_FLOPS ?= $(if $(VIEWS_X4)$(VIEWS_X128),66,55)
 ifneq ($(VIEWS_X128),)
 FUNC_SDC = x4_128/swd_func.sdc
