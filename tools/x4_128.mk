@@ -98,13 +98,15 @@ x128-placement:
 	    grep -E '^PLACEMENT CHECK' $(X128)/checks/placement.log || tail -5 $(X128)/checks/placement.log; test $$status -eq 0
 
 # The short case behind the grade's rows across the upper macro row: one fence of one row around
-# one cell, in rows below and above the row table's length, on release 1.3's layout (the four-lane
-# part's, whose rows stop at the upper macro row as the grade's did before), then again after rows
-# fill the gap in the case's own session.
+# one cell, in rows below and above the row table's length, on release 1.3's layout (whose rows
+# stop at the upper macro row as the grade's did before), then again after rows fill the gap in
+# the case's own session. The fixed four-lane part has rows across the gap, so the case needs
+# release 1.3's final DEF, which make x4-layout builds at commit 14811fd.
+FENCE_CASE_DEF ?= $(X4)/final/swd.def
 .PHONY: x128-fence-reproduction
 x128-fence-reproduction:
 	mkdir -p $(X128)/checks
-	REPRODUCTION_DEF=$(X4)/final/swd.def REPRODUCTION_ROWS="0 208 209 227 228 282" \
+	REPRODUCTION_DEF=$(FENCE_CASE_DEF) REPRODUCTION_ROWS="0 208 209 227 228 282" \
 	    openroad -no_splash -exit -threads 1 scripts/fence_reproduction.tcl > $(X128)/checks/fence_reproduction.log 2>&1; \
 	    grep -E '^(rows|fence)' $(X128)/checks/fence_reproduction.log
 
