@@ -1539,7 +1539,8 @@ the fix, each as a new layout of its patched RTL:
      - 0x5357_0201
    * - ``swd_x4``, four lanes
      - release 1.2's, ``x4/rtl.patch``, the fix
-     - the derivative's settings (``x4/``)
+     - the grade's settings at 8.680 ns (``x4/tracker.mk``), on release
+       1.3's die, macros and pins
      - 0x5357_0004
    * - ``swd_x4_128``, four lanes at 128 MHz
      - as ``swd_x4``
@@ -1558,3 +1559,12 @@ that also drives functional loads (``x4_128/scan_restitch.tcl``): on the
 fixed netlist one such buffer, on a bit of the frame error counter, also fed
 ``scan_out[4]``, and release 1.4's script moved its input to the new chain
 end, which the equivalence proof of the placed netlist refused.
+
+The four-lane part takes the grade's settings because release 1.3's held the
+channel rule (every crossing register to register) by the placer's choice
+alone. On the fixed netlist they left two nets inside the fit and the peak
+search spanning 412 um of the channel, over half its height (407 um), with
+logic at an end. The grade's unit regions hold the rule wherever the placer
+puts the cells, and its cells at the pins keep the tracker inputs' buffers
+beside their pins. Both parts therefore differ only in their clock, their
+functional constraints and the repair that the clock calls for.
