@@ -129,3 +129,14 @@ the idle-power RTL's draw, the rest from earlier draws):
   butterfly outputs proves that every part stays within -32,768 .. 32,766
   before the clamp, and the model check runs the tiles that reach that bound.
   No legal input can kill this mutant, and it stays listed.
+
+Tracker port fix
+----------------
+
+The fixed RTL of the three levels (``runs/tracker_port.rst``) draws the same
+mutants: 28 of 30 and 17 of 20 on the two-lane RTL, 27 of 30 and 17 of 20 on
+the four-lane RTL and the grade, with the survivors listed above. The one
+mutant drawn in the loader, ``beat_valid`` inverted, is caught
+(``test=shortpush`` on two lanes, ``test=direction`` on four). None of the
+draw falls on the patched lines; the bench's tracker cases were run against
+the unfixed RTL instead, and each fails there.
