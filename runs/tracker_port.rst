@@ -149,8 +149,8 @@ First layout of the grade: scan order and equivalence
 The first fixed layout of the grade stopped in the port cell script: the
 fixed netlist's ``scan_en`` loads more than one cell, so the script inserted
 its buffer, and the inserting command's return value (the timer's instance)
-could not join the region at the pin ("TypeError in method
-'dbGroup_addInst'"). ``x4_128/port_buffers.tcl`` now inserts such buffers
+could not join the region at the pin (``tools/README.rst`` quotes the
+router's message). ``x4_128/port_buffers.tcl`` now inserts such buffers
 first (``scan_en`` and ``test_mode`` on the grade, ``test_mode`` on the
 four-lane part), and the port cell script finds them by query.
 
@@ -161,8 +161,8 @@ The layout that followed failed sign-off's ``equiv``::
             synthesised netlist: g_bank[1].u_bank.g_stage.u_bist_stage.bist_address[7],
             u_ctrl.frame_errors[0], u_ctrl.frame_errors[10], ... and 32 more
 
-and the equivalence proof of the placed netlist gave ``NOT-EQUIVALENT`` with
-``rebuffer5096`` as a suspect. That buffer, put in by the timing-driven
+and the equivalence proof found the placed netlist unequal to the RTL, with
+``rebuffer5096`` among its suspects. That buffer, put in by the timing-driven
 placement, drove a frame error counter bit's increment and status snapshot
 bit and the output buffer of ``scan_out[4]``. Release 1.4's scan order walks
 back from each ``scan_out`` pin through every buffer to find the pin that
