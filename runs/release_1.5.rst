@@ -194,11 +194,27 @@ flat timing on every port group but the resets' listed recovery row; the
 two-lane part's differ by up to 53 ps on inputs with wire before their input
 buffer, within their listed bounds.
 
+Release bars and the stricter antenna deck
+------------------------------------------
+
+In the same clone after the views, ``signoff run -j 3 signoff/LEVEL.toml
+--release --out build/signoff_release_LEVEL`` for the three fixed levels side
+by side, 20:22 to 21:26::
+
+    SIGNOFF PASS swd_rev2: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS swd_x4: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS swd_x4_128: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Their DRC ran the kit's main rules only ("the kit's extra rules were not run:
+this is a release of over 10,000 cells"); the target's runs above ran the
+main and extra rules on the same GDS, 0 markers. ``make strict-antenna
+STRICT_ANTENNA_GDS=build/LEVEL/final/swd.gds`` on the three new GDS files::
+
+    STRICT ANTENNA PASS: 0 markers in 31 rule categories   (each of the three)
+
 Not run
 -------
 
-- the release bars (``--release``) on the three fixed levels;
-- the stricter antenna deck (``make strict-antenna``) on the new GDS files;
 - ``make power-parts`` and ``make clock-branches``;
 - the fence case, which needs release 1.3's layout (commit 14811fd).
 
